@@ -181,3 +181,4 @@ FORCE:
 -include flow/backend.mk
 -include flow/gate.mk
 -include flow/ir.mk
+-include flow/integration.mk

@@ -1,0 +1,30 @@
+# ============================================================================
+#  integration.mk    Scan chain definitions and unit report
+# ============================================================================
+
+# Final database and the sign-off run folder that timed and powered it
+FINAL_DB    ?= $(FLOW)/final/brecon.odb
+SIGNOFF_DIR ?= build/signoff/brecon
+UNIT_OUT    ?= build/units
+RUN_NAME    ?= route-04
+
+.PHONY: scan-defs unit-report
+
+# ============================================================================
+#  Scan chain definitions
+# ============================================================================
+
+# Traced through SCD and SCE on the final database and compared with the
+# chain file of the stitching, flop for flop
+$(FLOW)/final/scan_chains.def.txt: $(FINAL_DB) doc/scan_chains.txt scripts/scan_chain_defs.py scripts/check_chains.py
+	$(ODB_PY) scripts/scan_chain_defs.py $(FINAL_DB) --chains doc/scan_chains.txt --out $@
+
+scan-defs: $(FLOW)/final/scan_chains.def.txt
+
+# ============================================================================
+#  Cells, area and power by unit
+# ============================================================================
+
+unit-report: $(FINAL_DB) $(FLOW)/synth/brecon.v
+	$(PYTHON) scripts/unit_report.py --db $(FINAL_DB) --netlist $(FLOW)/synth/brecon.v \
+	  --signoff $(SIGNOFF_DIR) --out $(UNIT_OUT) --run $(RUN_NAME) --threads $(THREADS)
