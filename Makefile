@@ -182,3 +182,4 @@ FORCE:
 -include flow/gate.mk
 -include flow/ir.mk
 -include flow/integration.mk
+-include flow/handoff.mk

@@ -110,6 +110,36 @@ KLayout, Python 3 with pytest, and rumur for `make model`. The IHP SG13G2 kit is
 `$PDK_ROOT/ihp-sg13g2` and the OpenROAD flow platform from
 `$FLOW_HOME/platforms/ihp-sg13g2`.
 
+## Hand-off views
+
+`make handoff` writes the views for chip integration to `build/handoff/`
+from the final database, its GDS and the ECO's extraction as they stand. It
+reruns no flow stage and stops with a message when one of those files is
+missing. It ends with `make handoff-check`, which reads every view back with
+OpenROAD, OpenSTA or KLayout and fails on any warning that is not expected.
+`make handoff-selftest` gives each check a damaged copy of its view (a cut-off
+LEF or Liberty, a SPEF without one net, a GDS without fill or seal ring and
+others), which it must reject. The views are listed below.
+
+| File | Contents |
+|---|---|
+| `brecon_chip.gds` | layout with seal ring and fill, as streamed by `make gds` |
+| `brecon_chip.lef` | abstract with the die size, the bond pads as pins on Metal5 and every layer obstructed |
+| `brecon_chip_slow.lib`, `_typ.lib`, `_fast.lib` | func-mode timing model of each corner, written in a session of its own from that corner's SPEF |
+| `brecon_chip.v` | netlist without fill, decap, antenna diodes, pad-ring corners and fillers, and bond pads |
+| `brecon_chip.physical.v` | netlist with every cell, which the SPEF files match |
+| `brecon_chip.slow.spef`, `.typ.spef`, `.fast.spef` | the ECO's extraction, capacitance scaled by 1.12, 1.0 and 0.88 |
+| `brecon_chip.func.sdc`, `.shift.sdc`, `.capture.sdc` | sign-off constraints with `common.tcl` and `test.tcl` written in |
+| `scan_chains.def.txt` | scan chains traced through the final database, each with its ports, group, clock, enable and flop order, and compared flop for flop with `doc/scan_chains.txt` |
+| `manifest.txt` | size and sha256 of each file, with the source database and commit |
+
+The timing models are written without the board driver on the inputs and
+without the forwarded clock on `out_clk`, so that `out_clk` is timed from
+`clk_core` like `out_d`. The netlists carry no supply pins. The SPEF files
+hold no parasitics for the nets between a port, its pad cell and the bond
+pad, which touch without a wire, nor for the open outputs of the clock
+trees' dummy loads, and the check accepts exactly these.
+
 ## Contents
 
 | Folder | Contents |
