@@ -1001,60 +1001,143 @@ than three cycles of every other clock that a reset clears.
 18 Protocol model checking
 ==========================
 
+18.1 Models
+-----------
+
 The slot ordering protocol is checked by two Murphi models in ``model/``,
-which ``make model`` builds with rumur and runs outside CI on three threads.
+which ``make model`` builds with rumur and runs outside CI on two threads,
+each within 300 s and 16 GB. Both models check that a timestamp owns at
+most one slot, that a hit is written only into a slot of its own timestamp
+and reaches the bank before the merge reads it, that no OPEN slot lies
+behind R, and that no state is stuck.
+
 The message model (``slot_messages.m``) has two tiles, two slots and one
-bank word per tile and slot. Its fragments carry at most one hit and end
-with a clean or bad trailer or are cut, and its timestamps count modulo 8
-with a late window of 4, so late headers and the wrap are both reached. The
-pipeline model (``slot_pipeline.m``) updates the lane, allocator and merge
-registers once per clock edge, with two lanes, two slots and two timestamps.
-Both models check that a timestamp owns at most one slot, that a hit is
-written only into a slot of its own timestamp and reaches the bank before
-the merge reads it, that no OPEN slot lies behind R, and that no state is
-stuck. The message model also checks that every slot can return to FREE and
-every lane can finish its fragment.
+bank word per tile and slot. A lookup, a grant, a bank write, an emission
+start and a read are each one atomic step, taken in any order. Fragments
+carry at most one hit and end with a clean or bad trailer or are cut, and
+timestamps count modulo 8 with a late window of 4, so late headers and the
+wrap are both reached with the three stamps 7, 0 and 1. It also checks that
+every slot can return to FREE and every lane can finish its fragment.
 
-The results of ``make model`` on the models of commit 118b575, which are
-unchanged since, are given in the following table.
+The pipeline model (``slot_pipeline.m``) has two lanes, two slots, two hits
+per fragment and D = 2, with the stamps 7 and 0 counted modulo 8 as in the
+message model. Its clock rule computes the registers of the lanes,
+allocator, slot table, bank ports and merge from their values before the
+edge, as the RTL does. It also checks that every OPEN slot is ordered by R
+or B, that no table update lands on a slot of another timestamp or after
+the merge has read the entry, and that no hit is written once the merge
+has started to read its slot. The steps of the clock rule and the RTL
+registers that they follow are given in the following table.
 
-==================  ==========  =====  ======
-Model               States      Time   Result
-==================  ==========  =====  ======
-``slot_messages``   1,202,938   41 s   pass
-``slot_pipeline``   2,068,323   146 s  pass
-==================  ==========  =====  ======
+=========================  ==============  ================================================================
+Model step                 RTL cycle       RTL registers
+=========================  ==============  ================================================================
+word arrives               FIFO head       fifo_valid, fifo_data (brecon_lane ports)
+C0 FIFO read               C0              word_valid, word (brecon_lane)
+C1 decode and check        C1              state, fragment_slot, fragment_ts, stored, checked against
+                                           slot_open, slot_ts, grant_valid and grant_slot
+update register            C2              update_valid, update_slot, update_fill, written into the
+                                           entry at the end of C2
+stage register             C2              stage_valid, stage_slot, stage_index, stage_ts
+request register           C3 and C4       request_valid, request_slot, request_ts, bank_grant
+                                           (brecon_put)
+bank input register        C5              port_enable, port_write, port_slot (flight_valid, flight_slot)
+request screening          pending cycles  settled, late_seen, hold_seen (brecon_slot_alloc)
+grant                      grant cycle     alloc_valid, alloc_slot, alloc_ts, then grant_valid,
+                                           grant_slot, grant_ts
+answers                    grant + 1       done, late, done_slot
+reference and base         every cycle     reference_valid, reference_ts, base_valid, base_ts
+                                           (brecon_merge)
+search stages A to C       every cycle     pair_q, pair_fresh, quad_q, quad_fresh, winner
+start decision             ready, start    start_pending, start_slot, start_ts, hold
+emission phases            start to read   phase, event_slot, event_fill, busy
+=========================  ==============  ================================================================
 
-The models leave out truncation flags, absent tiles, word formats and
-counters. TIMEOUT and the expiry of R may fire in any cycle, and arbitration
-may be lost in any cycle instead of on a bank conflict. The pipeline model
-has no bad trailers, cut fragments or liveness check.
+The merge phase IDLE of the RTL is called SEARCH in the model, because
+Murphi enumerations share one name space with the lane state IDLE. The
+RTL state LATE is kept apart from DROP.
 
-Each model carries switches that restore a rule as first planned, and
-``make model`` fails unless every switch gives an error. Four rules follow
-from them. The merge sets no EMIT in a cycle with a grant or in the three
-cycles after one, because the oldest search does not see a slot granted in
-the same cycle and would leave it behind R. R does not expire in a cycle
-with a grant, because the new slot would have neither R nor B. The merge
-tests writes in flight on the registers that carry them in the cycle in
-which it reads. A pending request is compared with the current and the
-previous grant in every cycle that it waits.
+18.2 What the models leave out
+------------------------------
+
+Both models leave out tile enables, absent tiles, truncation flags, word
+formats and counters. A slot may time out at any time, and R may expire
+whenever the table is empty, where the RTL waits TIMEOUT cycles. The
+pipeline model does not tell completion from timeout either, so a start
+may happen in any cycle that the other start conditions allow.
+
+The message model has no clock. It leaves out every register stage, the
+allocator's pending cycle and the search pipeline, and each tile has a
+queue of two writes in place of the lane and bank port registers.
+
+The pipeline model sends hits on lane 0 only, and lane 1 sends empty
+fragments. With hits on both lanes the run does not finish within 300 s,
+and a lane's write pipeline meets the other lane only through the table
+and the allocator. It leaves out bad trailers, cut fragments, ABORT words,
+resets and the drop of hits beyond D words, so updates that carry only a
+truncation bit are not modelled. The FIFO is a single head word that is
+filled just before the edge at which the lane can pop it. Round robin is
+free, and a request in C3 may lose in any cycle. Each lane has its own bank
+port, so two lanes may write one bank in one cycle. The merge's read stream
+is not modelled. Instead, the bank is checked for every hit of the event
+in the cycle in which the first read is launched, every later write into
+the slot is an error, and the slot may be freed at the end of any SEND
+cycle. The model has no liveness check beyond stuck states.
+
+18.3 Results
+------------
+
+The results of ``make model`` with two threads on the models of this
+revision are given in the following table.
+
+==================  ==========  ===========  =====  ======
+Model               States      Rules fired  Time   Result
+==================  ==========  ===========  =====  ======
+``slot_messages``   1,202,938   9,522,733    56 s   pass
+``slot_pipeline``   4,446,073   12,209,207   82 s   pass
+==================  ==========  ===========  =====  ======
+
+The pipeline model was also run once outside ``make model`` with hits on
+both lanes, one hit per fragment and D = 1. It explored 60,024,952 states
+and fired 214,682,096 rules in 1,460 s on two threads without an error.
+Neither model found an error, so no bench test follows from them.
+
+18.4 Rules found
+----------------
+
+Each model carries switches that each remove one rule, and ``make model``
+fails unless every switch gives an error. The rules of the pipeline model
+are given in the following table with the error that its switch produces.
+
+=====================  ========================================================  ===========================================
+Switch                 Rule in the RTL                                           Error when the rule is removed
+=====================  ========================================================  ===========================================
+PREVIOUS_COMPARE       a pending request is compared with last cycle's grant     one timestamp in two slots
+SEARCH_SEES_GRANT      a grant two cycles before the ready decision makes the    open slot behind R
+                       search result stale
+READY_SEES_GRANT       no ready decision in the cycle after a grant              open slot behind R
+START_SEES_GRANT       a grant in the ready cycle cancels the start              open slot behind R
+HOLD_AFTER_START       no grant in the cycle after a start                       open slot behind R
+EXPIRY_SEES_GRANT      a grant counts as table activity for the expiry of R      open slot with neither R nor B
+STAGE_TAGS             the in-flight test covers the stage registers             accepted hit missing from the bank
+SNAPSHOT_WAIT          the entry is read two cycles after the start              table update after the entry was read
+=====================  ========================================================  ===========================================
+
+The three grant checks of the merge cover different cycles, and each is
+needed. With the start in cycle S, the search freshness catches a grant in
+S - 3, the ready decision one in S - 2 and the start itself one in S - 1.
+An older slot granted in one of these cycles would otherwise be passed by
+the start. The hold keeps S and S + 1 free of grants, because a grant in
+S + 1 would still use the late check registered before R moved and could
+open a slot behind the new R.
+
+The switches of the message model remove the grant's own table compare,
+the base offset of 2,048, the timestamp check of a lane's slot and the wait
+for writes in flight.
 
 The models also fix the following details. B is set by the grant that
 allocates a slot while R is invalid, and it is cleared when R becomes valid.
-A lane stalls in C1 while its allocation request waits. While R is invalid,
+A lane pops no word while its allocation request waits. While R is invalid,
 open events more than 2,047 crossings apart (possible only with corrupted
 timestamps) can still leave one event behind R once the first is emitted,
 and this is accepted.
-
-The RTL keeps these rules with a different timing, which the pipeline model
-does not follow cycle by cycle. In the model the table update is written at
-the end of C1, the merge tests the request and bank input registers of its
-read cycle, and a lane's first hit passes its check in the cycle after the
-grant. In the RTL the update is written at the end of C2 and the merge reads
-the entry two cycles after EMIT (section 8.6), the stage registers are
-tested too, one cycle ahead of the read (section 8.3), and the first hit is
-checked three cycles after the grant at the earliest, because the allocator
-answers one cycle later and the lane pops no word while it waits. The
-allocator's extra pending cycle and the two grant-free cycles after an
-emission start (section 7.2) are not in the model either.

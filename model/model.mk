@@ -4,8 +4,9 @@
 
 MODEL_DIR     ?= model
 MODEL_BUILD   ?= build/model
-MODEL_THREADS ?= 3
+MODEL_THREADS ?= 2
 MODEL_LIMIT   ?= 300
+MODEL_MEMORY  ?= 16000000
 MODEL_CFLAGS  := -std=c11 -O2 -mcx16
 MODEL_NAMES   := slot_messages slot_pipeline
 
@@ -15,9 +16,13 @@ MODEL_FAULTS  := slot_messages:GRANT_COMPARE:true:false \
                  slot_messages:STAMP_CHECK:true:false \
                  slot_messages:FLIGHT_WAIT:true:false \
                  slot_pipeline:PREVIOUS_COMPARE:true:false \
-                 slot_pipeline:GUARD_GRANT_CYCLE:true:false \
+                 slot_pipeline:SEARCH_SEES_GRANT:true:false \
+                 slot_pipeline:READY_SEES_GRANT:true:false \
+                 slot_pipeline:START_SEES_GRANT:true:false \
+                 slot_pipeline:HOLD_AFTER_START:true:false \
                  slot_pipeline:EXPIRY_SEES_GRANT:true:false \
-                 slot_pipeline:FLIGHT_SAME_CYCLE:true:false
+                 slot_pipeline:STAGE_TAGS:true:false \
+                 slot_pipeline:SNAPSHOT_WAIT:true:false
 
 .PHONY: model model-check model-faults
 
@@ -40,7 +45,7 @@ $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 
 model-check: $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
 	@for name in $(MODEL_NAMES); do \
-	  timeout $(MODEL_LIMIT) $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1; \
+	  (ulimit -v $(MODEL_MEMORY); timeout $(MODEL_LIMIT) $(MODEL_BUILD)/$$name) > $(MODEL_BUILD)/$$name.log 2>&1; \
 	  status=$$?; \
 	  grep -E 'error|states, ' $(MODEL_BUILD)/$$name.log | sed "s/^\s*/$$name: /"; \
 	  if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$$name.log; then \
@@ -65,7 +70,7 @@ model-faults:
 	  fi; \
 	  rumur --threads $(MODEL_THREADS) --output $$variant.c $$variant.m > /dev/null || exit 1; \
 	  cc $(MODEL_CFLAGS) -o $$variant $$variant.c -lpthread || exit 1; \
-	  timeout $(MODEL_LIMIT) $$variant > $$variant.log 2>&1; \
+	  (ulimit -v $(MODEL_MEMORY); timeout $(MODEL_LIMIT) $$variant) > $$variant.log 2>&1; \
 	  if grep -q 'error(s) found' $$variant.log; then \
 	    echo "$$name $$switch=$$bad: fault found"; \
 	  else \
