@@ -75,7 +75,7 @@ $(FLOW)/route/brecon.odb: $(FLOW)/route/inputs.sha
 # first round's extraction. Each mode and corner is reported at the end.
 ECO_STEPS  := func_slow func_fast shift_slow shift_fast capture_slow capture_fast
 ECO_ROUND2 := func_slow func_fast
-ECO_TCL    := flow/eco_repair.tcl flow/eco_route.tcl flow/eco_report.tcl flow/extract.tcl
+ECO_TCL    := flow/skew_trim.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_report.tcl flow/extract.tcl
 
 $(FLOW)/eco/inputs.sha: $(FLOW)/route/brecon.odb FORCE
 	@$(STAMP) $@ $(BACKEND_TCL) $(ECO_TCL) $(SDC) $(FLOW)/route/brecon.odb
@@ -95,8 +95,15 @@ endef
 # ECO_ROUNDS=1 stops after the first round, for a run short of time
 ECO_ROUNDS ?= 2
 
+# The routed tree's leaf buffers are trimmed against its skew first, and
+# their nets are routed with the first round's.
 $(FLOW)/eco/brecon.odb: $(FLOW)/eco/inputs.sha
-	$(call eco_round,round1,route/brecon.odb,$(ECO_STEPS),route/brecon.spef,round1)
+	TRIM_MODE=func TRIM_OUTPUT=eco/trim_func.odb \
+	  $(BACKEND) -log $(FLOW)/eco/trim_func.log flow/skew_trim.tcl > /dev/null
+	TRIM_MODE=shift TRIM_INPUT=eco/trim_func.odb TRIM_OUTPUT=eco/trim.odb \
+	  $(BACKEND) -log $(FLOW)/eco/trim_shift.log flow/skew_trim.tcl > /dev/null
+	grep -hE '^trim: [a-z]' $(FLOW)/eco/trim_func.log $(FLOW)/eco/trim_shift.log
+	$(call eco_round,round1,eco/trim.odb,$(ECO_STEPS),route/brecon.spef,round1)
 ifeq ($(ECO_ROUNDS),1)
 	for file in odb def spef slow.spef typ.spef fast.spef; do \
 	  cp $(FLOW)/eco/round1.$$file $(FLOW)/eco/brecon.$$file; \

@@ -62,6 +62,7 @@ set_propagated_clock [all_clocks]
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 set gate_leaf_cell sg13g2_buf_8
 set removed_buffers 0
+set removed_loads 0
 set leaf_buffers 0
 foreach gate [$block getInsts] {
     if {[$gate getMaster] ne $gate_master} {
@@ -72,6 +73,7 @@ foreach gate [$block getInsts] {
     set sinks   {}
     set buffers {}
     set nets    {}
+    set loads   {}
     while {[llength $pending]} {
         set pending [lassign $pending net]
         foreach iterm [$net getITerms] {
@@ -79,6 +81,10 @@ foreach gate [$block getInsts] {
                 continue
             }
             set inst [$iterm getInst]
+            if {[string match clkload* [$inst getName]]} {
+                lappend loads $inst
+                continue
+            }
             if {[string match clkbuf_* [$inst getName]]} {
                 set next [[$inst findITerm X] getNet]
                 lappend buffers $inst
@@ -96,6 +102,13 @@ foreach gate [$block getInsts] {
     foreach inst $buffers {
         odb::dbInst_destroy $inst
         incr removed_buffers
+    }
+
+    # The builder's balance loads of the removed tree would push the leaf
+    # buffer to nine sinks, one over the fanout limit
+    foreach inst $loads {
+        odb::dbInst_destroy $inst
+        incr removed_loads
     }
     foreach net $nets {
         odb::dbNet_destroy $net
@@ -122,7 +135,7 @@ foreach gate [$block getInsts] {
         -buffer_name gate_leaf_$leaf_buffers -net_name gate_leaf_net_$leaf_buffers
     incr leaf_buffers
 }
-puts "clock gates: $removed_buffers tree buffers removed below the gates, $leaf_buffers leaf buffers"
+puts "clock gates: $removed_buffers tree buffers and $removed_loads balance loads removed below the gates, $leaf_buffers leaf buffers"
 
 # Register clock pins that a pad drives directly get a buffer as well
 foreach pin [all_registers -clock_pins] {

@@ -20,6 +20,12 @@ read_db $build_dir/$::env(ECO_INPUT)
 read_mode_sdc $mode
 set_wire_model
 set_dont_use $dont_use_cells
+
+# Estimates first, then the extraction over them. A net that the repair
+# changes is then estimated again on the calibrated wires. With the
+# extraction alone it lost its wires (EST-0027), and route-04's ECO read
+# setup 0.24 ns better before its reroute than after.
+estimate_parasitics -placement
 read_scaled_spefs $build_dir/$::env(ECO_SPEF) [list $corner]
 report_slack "$mode $corner routed"
 
@@ -71,7 +77,9 @@ global_route -start_incremental
 set_max_transition $repair_max_slew [current_design]
 if {$mode eq "func"} {
     set_dont_use $repair_dont_use
-    repair_design
+    # Two SRAM outputs ended 5% over their 64 fF after routing, so loads are
+    # repaired with 10% to spare
+    repair_design -cap_margin 10
     unset_dont_use $repair_dont_use
     report_slack "$mode $corner after electrical repair"
 }

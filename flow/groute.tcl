@@ -40,11 +40,18 @@ report_slack "global route"
 global_route -start_incremental
 set_max_transition $repair_max_slew [current_design]
 set_dont_use $repair_dont_use
-repair_design
+# Two SRAM outputs ended 5% over their 64 fF after routing, so loads are
+# repaired with 10% to spare
+repair_design -cap_margin 10
 unset_dont_use $repair_dont_use
 repair_timing -setup -repair_tns 100 -max_passes $setup_repair_passes -setup_margin $groute_setup_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/route/congestion_repair.rpt
+
+# The incremental route can leave a gcell or two one track over after the
+# repair's moves, and it has no overflow iterations of its own. The whole
+# design is then routed again, which must end without overflow.
+global_route -end_incremental -allow_congestion
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/route/congestion_repair.rpt
 
 estimate_parasitics -global_routing
 report_slack "global route after repair"

@@ -59,17 +59,18 @@ puts $constraints "set_driving_cell sg13g2_buf_4"
 puts $constraints "set_load 6.0"
 close $constraints
 
-# Area-recovering delay mapping to the core period, without buffering.
-# Fanout is buffered after placement, where the wires are known.
-set period_ps [expr {round($core_period * 1000)}]
+# Delay mapping without buffering or sizing. Fanout is buffered and cells
+# sized after placement, where the wires are known. A delay target of the
+# core period let the mapper recover area up to the full period, which left
+# nothing for the wires, and ABC's timing of the unbuffered netlist is ruled
+# by the reset and enable trees (over 400 ns), so its sizing only shrank the
+# real paths.
 set script [open $out_dir/abc.script w]
 puts $script "strash"
 puts $script "dch"
-puts $script "map -B 0.9 -D $period_ps"
+puts $script "map -B 0.9"
 puts $script "topo"
 puts $script "stime -c"
-puts $script "upsize -c -D $period_ps"
-puts $script "dnsize -c -D $period_ps"
 close $script
 
 abc -script $out_dir/abc.script -liberty $cell_lib {*}$dont_use_args -constr $out_dir/abc.constr

@@ -1,0 +1,265 @@
+# ============================================================================
+#  skew_trim.tcl    Leaf buffer sizes against routed clock skew
+# ============================================================================
+
+source flow/setup.tcl
+source flow/common.tcl
+source flow/backend.tcl
+source flow/extract.tcl
+set_thread_count $threads
+
+# The tree is balanced on estimated wires, and the routed clock nets are
+# about 0.44 ns faster with a spread of 0.06 to 0.1 ns by branch (route-04),
+# which widened the core domain's skew from 0.50 ns to 0.70 ns. Leaf buffers
+# at either end of the routed spread are resized here, at the slow corner on
+# the routed extraction, before the ECO's repair sessions: the core domain
+# in func, then each shift group in shift, whose registers share the same
+# leaves below the clock muxes.
+set mode   [expr {[info exists ::env(TRIM_MODE)] ? $::env(TRIM_MODE) : "func"}]
+set input  [expr {[info exists ::env(TRIM_INPUT)] ? $::env(TRIM_INPUT) : "route/brecon.odb"}]
+set spef   [expr {[info exists ::env(TRIM_SPEF)] ? $::env(TRIM_SPEF) : "route/brecon.spef"}]
+set output [expr {[info exists ::env(TRIM_OUTPUT)] ? $::env(TRIM_OUTPUT) : "eco/trim.odb"}]
+
+read_corner_views {slow}
+read_db $build_dir/$input
+read_mode_sdc $mode
+set_wire_model
+read_scaled_spefs $build_dir/$spef {slow}
+
+set block [ord::get_db_block]
+
+# Window of 0.52 ns against the 0.6 ns limit, and a register clock slew at
+# the slow corner that keeps typical well under sign-off's 150 ps
+set trim_window    0.52
+set trim_max_slew  0.18
+set trim_sizes     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# ============================================================================
+#  Register clock arrivals by leaf driver
+# ============================================================================
+
+proc leaf_sinks {clocks} {
+    set leaves [dict create]
+    foreach clock $clocks {
+        foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+            set cell [get_cells -of_objects $pin]
+            if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+                continue
+            }
+            set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            if {[llength $driver] != 1} {
+                continue
+            }
+            set leaf [get_cells -of_objects $driver]
+            dict set ::leaf_cells [get_full_name $leaf] $leaf
+            dict set ::leaf_clock [get_full_name $leaf] $clock
+            dict lappend leaves [get_full_name $leaf] $pin
+        }
+    }
+    return $leaves
+}
+
+proc sink_range {pins} {
+    set early 1e9
+    set late -1e9
+    set slew 0.0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        set early [expr {min($early, $arrival)}]
+        set late [expr {max($late, $arrival)}]
+        set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+    }
+    return [list $early $late $slew]
+}
+
+# Late registers sit behind the slowest branches, which no leaf change
+# speeds up, so each clock's window ends at its latest arrival and early
+# leaves are delayed into it.
+proc clock_arrivals {leaves clock} {
+    set arrivals {}
+    dict for {leaf pins} $leaves {
+        if {[dict get $::leaf_clock $leaf] eq $clock} {
+            foreach pin $pins {
+                lappend arrivals [get_property $pin arrival_max_rise]
+            }
+        }
+    }
+    return [lsort -real $arrivals]
+}
+
+set clocks [expr {$mode eq "func" ? {clk_core} : {shift_clk0 shift_clk1 shift_clk2 shift_clk3}}]
+set leaf_cells [dict create]
+set leaf_clock [dict create]
+set leaves [leaf_sinks $clocks]
+set skew_before [dict create]
+foreach clock $clocks {
+    set arrivals [clock_arrivals $leaves $clock]
+    dict set skew_before $clock [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+    set low [expr {[lindex $arrivals end] - $trim_window}]
+    dict set window_low $clock $low
+    dict set window_high $clock [lindex $arrivals end]
+    set outside 0
+    foreach arrival $arrivals {
+        if {$arrival < $low} {
+            incr outside
+        }
+    }
+    puts [format "trim: %s %s %d register clock pins, skew %.3f ns, window %.3f to %.3f ns, %d outside" \
+        $mode $clock [llength $arrivals] [dict get $skew_before $clock] $low [lindex $arrivals end] $outside]
+}
+
+# ============================================================================
+#  Resizing and delay buffers
+# ============================================================================
+
+# A leaf whose registers arrive early first takes a smaller buffer and a
+# late one a larger. A smaller leaf also unloads the clock gate above it,
+# which often cancels its own delay, so an early leaf that stays early gets
+# a buffer or delay cell in front of it, as does a balance delay cell that
+# drives registers. Each size is kept only if the leaf ends inside the
+# window or nearer to it without breaking the slew limit.
+proc window_error {clock early late} {
+    set low [dict get $::window_low $clock]
+    set high [dict get $::window_high $clock]
+    return [expr {max(0.0, $low - $early) + max(0.0, $late - $high)}]
+}
+
+proc try_masters {clock cell pins masters current} {
+    lassign [sink_range $pins] early late slew
+    set best_master $current
+    set best_error [window_error $clock $early $late]
+    foreach candidate $masters {
+        replace_cell $cell $candidate
+        lassign [sink_range $pins] early late slew
+        set error [window_error $clock $early $late]
+        if {[info exists ::env(TRIM_VERBOSE)]} {
+            puts [format "trim try: %s %s early %.3f late %.3f slew %.3f outside %.3f" \
+                [get_full_name $cell] $candidate $early $late $slew $error]
+        }
+        if {$slew <= $::trim_max_slew && $error < $best_error - 0.005} {
+            set best_master $candidate
+            set best_error $error
+        }
+        if {$error == 0.0} {
+            break
+        }
+    }
+    replace_cell $cell $best_master
+    return [list $best_master $best_error]
+}
+
+set delay_masters {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1}
+set global_route_open 0
+set changed_insts {}
+set resized 0
+set inserted 0
+set trim_index 0
+dict for {leaf pins} $leaves {
+    set cell [dict get $leaf_cells $leaf]
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    set position [lsearch -exact $trim_sizes $master]
+    if {$position < 0 && ![string match sg13g2_dlygate* $master]} {
+        continue
+    }
+    set clock [dict get $leaf_clock $leaf]
+    set low [dict get $window_low $clock]
+    lassign [sink_range $pins] early late slew
+    set error [window_error $clock $early $late]
+    if {$error == 0.0} {
+        continue
+    }
+    if {!$global_route_open} {
+        global_route -start_incremental
+        set global_route_open 1
+    }
+    if {$position < 0} {
+        set masters {}
+    } elseif {$early < $low} {
+        set masters [lreverse [lrange $trim_sizes 0 [expr {$position - 1}]]]
+    } else {
+        set masters [lrange $trim_sizes [expr {$position + 1}] end]
+    }
+    lassign [try_masters $clock $cell $pins $masters $master] best_master best_error
+    if {$best_master ne $master} {
+        lappend changed_insts $inst
+        incr resized
+        puts [format "trim: %-48s %-14s -> %-14s outside %.3f -> %.3f ns" $leaf $master $best_master $error $best_error]
+    }
+    if {$early >= $low || $best_error < 0.01} {
+        continue
+    }
+
+    # Delay cell in front of the leaf buffer
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    lassign [$inst getLocation] x y
+    set name clock_trim_${mode}_${trim_index}_
+    incr trim_index
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $input \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name $name -net_name clock_trim_net_${mode}_${trim_index}_
+    set delay_cell [get_cells ${name}*]
+    if {[llength $delay_cell] != 1} {
+        error "trim: no single delay cell named ${name}*"
+    }
+    lassign [try_masters $clock $delay_cell $pins $delay_masters sg13g2_buf_16] delay_master delay_error
+    lappend changed_insts [sta::sta_to_db_inst $delay_cell]
+    incr inserted
+    puts [format "trim: %-48s %-14s in front, outside %.3f -> %.3f ns" $leaf $delay_master $best_error $delay_error]
+}
+
+# ============================================================================
+#  Legalization and nets to reroute
+# ============================================================================
+
+if {$global_route_open} {
+    remove_fillers
+    set moved [dict create]
+    foreach inst $changed_insts {
+        dict set moved [$inst getName] 1
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement
+
+    foreach inst $changed_insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental
+}
+
+set outside {}
+dict for {leaf pins} $leaves {
+    set low [dict get $window_low [dict get $leaf_clock $leaf]]
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival < $low} {
+            lappend outside [list $arrival [get_full_name $pin] $leaf]
+        }
+    }
+}
+foreach entry [lrange [lsort -real -index 0 $outside] 0 19] {
+    puts [format "trim early: %.3f %s from %s" {*}$entry]
+}
+puts [format "trim: %s %d leaf buffers resized, %d delay cells" $mode $resized $inserted]
+foreach clock $clocks {
+    set arrivals [clock_arrivals $leaves $clock]
+    puts [format "trim: %s %s skew %.3f ns before, %.3f ns estimated after" $mode $clock \
+        [dict get $skew_before $clock] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+}
+
+write_db $build_dir/$output
