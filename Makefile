@@ -183,3 +183,4 @@ FORCE:
 -include flow/ir.mk
 -include flow/integration.mk
 -include flow/handoff.mk
+-include formal/formal.mk

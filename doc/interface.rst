@@ -250,52 +250,120 @@ and its receiver's violation arrive in one cycle.
 8 Requests that meet
 ====================
 
+8.1 Outcomes
+------------
+
 Where requests can meet on one address or resource, the outcome is given in
 the following table. Where it says that the order is free, a testbench must
 accept every order.
 
-=====================================  ==========================================================
-Requests                               Outcome
-=====================================  ==========================================================
-Headers of one new timestamp on        One slot is allocated and every header joins it. Which
-several lanes in one cycle             lane is granted first is free and not visible.
-Headers of one new timestamp on        One slot, as above, at any offset between the pops. No two
-lanes in neighbouring cycles           slots that are not FREE ever hold one timestamp.
-Headers of different new timestamps    One timestamp is granted a cycle, in round robin order
-in one cycle                           over the requesting lanes, and the rest wait. Slot numbers
-                                       are free, and event order depends only on the timestamps.
-Header whose timestamp becomes late    The request is checked again at its grant and, if late,
-while it waits for a grant             dropped and counted in LATE.
-Header checked in the cycle in which   The header joins. Its hits and trailer meet EMIT and are
-the merge chooses its slot             dropped, the hits counted in DROPPED, and the event
-                                       leaves without them.
-Header of an emitted timestamp         Late, since R equals it.
-checked in any later cycle
-Writes of several lanes and the        Each bank serves one access a cycle in round robin order.
-merge read on one bank                 Each lane's writes keep its own order, the order across
-                                       lanes is free, and the merge's reads keep event order.
-Merge read and a lane write for one    The read waits until no write in flight carries the slot.
-slot                                   A write checked after the slot became EMIT is dropped and
-                                       counted in DROPPED.
-Lane write for a slot that was freed   The check fails, because the slot is no longer OPEN with
-and reallocated                        the lane's timestamp, and the rest of the fragment is
-                                       dropped and counted.
-Framer write and serializer read on    They never meet, since writes use even core cycles and
-one output buffer                      reads odd ones.
-Receiver write and lane read on a      A word finds the FIFO full while the write side has not
-full link FIFO                         yet seen the lane's read, which takes up to 3 clk_bx
-                                       cycles, and is dropped and counted in OVERFLOW.
-SPI read and a counter increment in    The read returns the value before that cycle's increment.
-one cycle
-SPI write to a counter and an          The counter holds the increment, 0 + increment.
-increment in one cycle
-SPI write to CTRL                      Applies from the next core cycle. An emission uses the
-                                       enables it sampled at its start, and a lane applies a
-                                       new enable at its next header.
-SPI write to TIMEOUT                   Applies from the next core cycle to the age of every open
-                                       slot and to the expiry of R. A timed-out slot stays timed
-                                       out.
-=====================================  ==========================================================
+===  =====================================  ==========================================================
+Id   Requests                               Outcome
+===  =====================================  ==========================================================
+R1   Headers of one new timestamp on        One slot is allocated and every header joins it. Which
+     several lanes in one cycle             lane is granted first is free and not visible.
+R2   Headers of one new timestamp on        One slot, as above, at any offset between the pops. No two
+     lanes in neighbouring cycles           slots that are not FREE ever hold one timestamp.
+R3   Headers of different new timestamps    One timestamp is granted a cycle, in round robin order
+     in one cycle                           over the requesting lanes, and the rest wait. Slot numbers
+                                            are free, and event order depends only on the timestamps.
+R4   Header whose timestamp becomes late    The request is checked again at its grant and, if late,
+     while it waits for a grant             dropped and counted in LATE.
+R5   Header checked in the cycle in which   The header joins. Its hits and trailer meet EMIT and are
+     the merge chooses its slot             dropped, the hits counted in DROPPED. The event leaves as
+                                            its entry stood two cycles after the emission started, so
+                                            the tile word shows no hits, no mask bit and no truncated
+                                            flag, as for a late fragment. Only the counters tell the
+                                            two apart.
+R6   Header of an emitted timestamp         Late, since R equals it.
+     checked in any later cycle
+R7   Header whose timestamp falls behind    Dropped as late with its whole fragment and counted once
+     R in the cycle in which R moves        in LATE. Whether the lookup or the grant finds it late is
+                                            free. It never opens a slot behind R.
+R8   Writes of several lanes and the        Each bank serves one access a cycle in round robin order,
+     merge read on one bank                 so a waiting request loses at most 8 cycles. Each
+                                            lane's writes keep its own order, the order across lanes
+                                            is free, and the merge's reads keep event order.
+R9   Merge read and a lane write for one    The read waits until no write in flight carries the slot.
+     slot                                   A write checked after the slot became EMIT is dropped and
+                                            counted in DROPPED.
+R10  Lane write for a slot that was freed   The check fails, because the slot is no longer OPEN with
+     and reallocated                        the lane's timestamp, and the rest of the fragment is
+                                            dropped and counted.
+R11  Framer write and serializer read on    They never meet, since writes use even core cycles and
+     one output buffer                      reads odd ones.
+R12  Receiver write and lane read on a      A word finds the FIFO full while the write side has not
+     full link FIFO                         yet seen the lane's read, which takes up to 3 clk_bx
+                                            cycles, and is dropped and counted in OVERFLOW.
+R13  SPI read and a counter increment in    The read returns the value before that cycle's increment.
+     one cycle
+R14  SPI read of a counter in the cycle     The read returns the value before the increment, for
+     in which it wraps                      example 32'hFFFF_FFFF, and the counter then holds the sum
+                                            modulo 2^32. No read returns a partly carried value.
+R15  SPI write to a counter and an          The counter holds the increment, 0 + increment.
+     increment in one cycle
+R16  SPI write to CTRL                      Applies from the next core cycle. An emission uses the
+                                            enables it sampled at its start, and a lane applies a
+                                            new enable at its next header.
+R17  SPI write to TIMEOUT                   Applies from the next core cycle to the age of every open
+                                            slot and to the expiry of R. A timed-out slot stays timed
+                                            out.
+R18  Reset of one domain during a           Never tears the transfer, as given in section 9.
+     transfer between clocks
+===  =====================================  ==========================================================
+
+8.2 Checks
+----------
+
+Each case is covered by a testbench check or a formal proof, as given in the
+following table. Testbench runs are named by their test argument and the
+part of a run by its task in the testbench. The proofs stand in ``formal/``
+and run with ``make formal``.
+
+===  ==============================================  ==============================================================
+Id   Check                                           What fails
+===  ==============================================  ==============================================================
+R1   order, single_slot_trials                       A second event for one timestamp, or an event whose tiles all
+                                                     sent leaving without every mask bit or with the timeout flag.
+                                                     The even links are aligned, so their headers pop in one cycle.
+R2   order, grant_offset_trials                      As R1, with lookups two and one cycles before the grant of
+                                                     their timestamp, in that cycle and one cycle after it.
+R3   order, grant_offset_trials and the order case   An event out of timestamp order, or any event word that
+                                                     differs from the reference model.
+R4   backlog, the header held in lane 3              LATE other than 1, or an event for that header.
+R5   timeout, header_meets_emission                  A step whose output does not match LATE: a complete tile
+                                                     with LATE raised, a late one (LATE + 1) with hits out, or
+                                                     LATE raised by more than one. The final DROPPED must hold
+                                                     the lost hits of every tile that joined.
+R6   timeout, timeout_raised                         LATE other than the headers sent after their event left.
+R7   timeout, header_meets_emission, and backlog     As R5 and R4, with R moving as the header is looked up.
+R8   timeout, burst_into_busy_bank and               A hit out of its position or from another fragment, or a
+     timeout_sweep, and the put_round_robin proof    record lost. The proof shows the wait bound at bank 6,
+                                                     whose arbiter is the code of all eight.
+R9   timeout, merge_read_race                        A hit of another fragment, which a read that did not wait
+                                                     returns. No run has been shown to reach that cycle, and the
+                                                     merge's own assertion is active in every run.
+R10  timeout, slot_reuse, and malformed,             DROPPED other than the hits sent beyond the reuse, or a
+     slot_reused_under_cut_fragment                  clean tile in the new event marked truncated.
+R11  every run, frame check                          A wrong sync or parity byte. Backlog keeps all eight frame
+                                                     positions busy.
+R12  malformed, the FIFO overflows                   OVERFLOW other than the words sent after the FIFO filled,
+                                                     or a hit after the gap.
+R13  spi_regs, read_sees                             A read that counts a violation other than wholly or not at
+                                                     all, counts it in the cycle of the violation, or misses it
+                                                     47 cycles later.
+R14  regs_counter proof                              A read that differs from every increment summed modulo 2^32.
+                                                     A simulation cannot reach 2^32 increments.
+R15  spi_regs, clear_meets_increment                 A clear that loses the increment of its own cycle or keeps
+                                                     one of the cycle before.
+R16  timeout (tile 3 disabled), spi_regs, backlog    A mask or tile word for a disabled tile, or a frame while
+                                                     CTRL.run is 0.
+R17  timeout, timeout_lowered and timeout_raised     An old event that stays after TIMEOUT is lowered, or a
+                                                     timed-out event that loses its flag when it is raised.
+R18  reset_core, reset_bx, reset_spi, reset_all      A lost record of an untouched fragment, a count, a torn SPI
+                                                     read or write, or a register access that fails in the
+                                                     first frame after the reset.
+===  ==============================================  ==============================================================
 
 9 Resets at the ports
 =====================

@@ -99,6 +99,7 @@
     end
   end
 
+  // R11: a frame written over while it is sent fails its sync or parity
   function automatic void check_frame();
     logic [7:0] frame_bytes [256];
 

@@ -218,7 +218,7 @@
         void'(add_fragment(group, tile, index < 12 ? large_hits : random_range(0, 2)));
     end
 
-    // One event more waits for a slot, its header held in every lane. Lane 3
+    // R4 and R7: one event more waits for a slot, its header held in every lane. Lane 3
     // first waits with a crossing older than every held event, which is not
     // late at its lookup while R is invalid and is late once R is set.
     void'(add_fragment(new_group(late_ts, GROUP_NEVER), 3, 1));
@@ -329,7 +329,7 @@
     check_counters(0, dropped, 0, 0, 0);
   endtask
 
-  // DR-1: one timestamp on several lanes at neighbouring pops, while other
+  // DR-1 and R1: one timestamp on several lanes at neighbouring pops, while other
   // lanes ask for their own new timestamps in the same cycles
   task automatic single_slot_trials();
     for (int trial = 0; trial < 24; trial++) begin
@@ -365,7 +365,7 @@
     wait_links_drained();
   endtask
 
-  // DR-1 at every offset between a lookup and the grant of its timestamp.
+  // DR-1, R2 and R3 at every offset between a lookup and the grant of its timestamp.
   // The links of one parity end their words one nibble, three core cycles,
   // before the others. Their four lanes open four new timestamps in one
   // cycle, which the allocator grants in four consecutive cycles, and each
@@ -467,7 +467,7 @@
   //  timeout
   // ==========================================================================
 
-  // DR-3: TIMEOUT swept one cycle at a time across the lookup of tile 0's
+  // DR-3 and R8: TIMEOUT swept one cycle at a time across the lookup of tile 0's
   // last hit. On odd steps seven newer events open one word apart, event k
   // on lane 8 - k, and stream hits through that lookup. Slot numbers are not
   // visible, but with slots taken in order these writes all fall into tile
@@ -515,7 +515,70 @@
     note($sformatf("TIMEOUT %0d to %0d, tile 0 hits kept:%s", base, base + 23, outcome));
   endtask
 
-  // DR-3 with the read and the write on one bank. Lanes 1 and 2 open eight
+  // R5 and R7: tile 7's header reaches its lookup while its event times
+  // out. Tiles 0 to 6 open the event with empty fragments, tile 7 sends its
+  // own four words later, and TIMEOUT is swept one cycle at a time across
+  // that lookup. The event leaves as its entry stood two cycles after the
+  // emission started, so a header that joined as the slot became EMIT and a
+  // late one look alike at the output. LATE tells them apart after each
+  // step, and the run's final DROPPED must hold the hits of every joined
+  // fragment that are missing from the output.
+  task automatic header_meets_emission(inout int dropped, inout int late);
+    localparam int HITS  = 3;
+    localparam int DELAY = 4;
+    logic [31:0] late_count;
+    logic [31:0] late_before;
+    int          base;
+    int          group;
+    int          serial;
+    int          kept;
+    string       outcome;
+
+    base    = 24 * DELAY - 16;
+    outcome = "";
+    spi_read(REG_LATE, late_count);
+    for (int step = 0; step < 24; step++) begin
+      set_timeout(base + step);
+      wait_links_drained();
+      group = new_group(next_ts(), GROUP_MUST);
+      for (int link = 0; link < 7; link++)
+        void'(add_fragment(group, link, 0));
+      serial = add_fragment(group, 7, HITS, FLAW_NONE, DELAY);
+      fragments[serial].exempt = 1'b1;
+      drain(timeout_setting + 900);
+
+      late_before = late_count;
+      spi_read(REG_LATE, late_count);
+      kept = fragments[serial].delivered < 0 ? 0 : fragments[serial].delivered;
+      if (groups[group].emitted == 0) begin
+        fail($sformatf("TIMEOUT %0d: the event of tile 7's header never left", base + step));
+      end else if (groups[group].out_mask[7]) begin
+        outcome = {outcome, " j"};
+        if (late_count != late_before || kept != HITS)
+          fail($sformatf("TIMEOUT %0d: tile 7 complete with %0d hits, but LATE rose by %0d",
+                         base + step, kept, late_count - late_before));
+      end else if (late_count == late_before + 1) begin
+        outcome = {outcome, " l"};
+        late++;
+        if (kept != 0)
+          fail($sformatf("TIMEOUT %0d: tile 7 counted late with %0d hits out", base + step, kept));
+      end else if (late_count == late_before) begin
+        outcome  = {outcome, $sformatf(" e%0d", kept)};
+        dropped += HITS - kept;
+      end else begin
+        fail($sformatf("TIMEOUT %0d: LATE rose by %0d for one fragment", base + step, late_count - late_before));
+      end
+
+      // a complete event keeps tile 7 from becoming absent
+      group = add_event(next_ts(), 8'hFF, 0, 0);
+      groups[group].complete = 1'b1;
+    end
+    drain(1000);
+    note($sformatf("TIMEOUT %0d to %0d, tile 7 joined (j), joined at EMIT with hits out (e), late (l):%s",
+                   base, base + 23, outcome));
+  endtask
+
+  // DR-3 and R9 with the read and the write on one bank. Lanes 1 and 2 open eight
   // events one word apart into slots 0 to 7, the oldest timestamp last into
   // slot 7. Tile 0 of that event and tiles 3 to 7 of the others all write
   // bank 7, and lane 2 writes it alone two words before they do, which puts
@@ -581,7 +644,7 @@
     note($sformatf("merge read race, tile 0 hits kept:%s", outcome));
   endtask
 
-  // A TIMEOUT written below the age of the oldest open event makes it leave
+  // R17: a TIMEOUT written below the age of the oldest open event makes it leave
   // at once, although its last tile never sends
   task automatic timeout_lowered();
     int     group;
@@ -610,7 +673,7 @@
       fail("an event that timed out is not flagged");
   endtask
 
-  // A slot whose age reached TIMEOUT while the merge was stopped stays timed
+  // R6 and R17: a slot whose age reached TIMEOUT while the merge was stopped stays timed
   // out when TIMEOUT is raised, and a younger one waits for its last tile.
   // With slots taken in order, event A takes the first free slot and event
   // B, without tile 7, the next.
@@ -712,7 +775,7 @@
     drain(1000);
   endtask
 
-  // DR-4: a 40-hit fragment outlives its slot, which is reused under it
+  // DR-4 and R10: a 40-hit fragment outlives its slot, which is reused under it
   task automatic slot_reuse(inout int dropped);
     int long_group;
     int serial;
@@ -732,7 +795,7 @@
       dropped += 40 - fragments[serial].delivered;
   endtask
 
-  // Hits held in a FIFO behind a header that waited for a slot leave every
+  // R8: hits held in a FIFO behind a header that waited for a slot leave every
   // other cycle once it is granted. Here they meet lanes 0 to 6 streaming
   // into the same bank on aligned links, so lane 7 loses several
   // arbitrations in a row with hits queued behind. With slots taken in
@@ -792,7 +855,7 @@
     late    = 0;
     burst_into_busy_bank();
 
-    // disabled tile 3 sends anyway, then stays silent
+    // R16: disabled tile 3 sends anyway, then stays silent
     set_control(8'hF7, 1'b1);
     schedule_events(5, 6.0, 4, 0, 4);
     schedule_events(3, 6.0, 4, 0, 4, 8'hF7);
@@ -800,6 +863,7 @@
     set_control(8'hFF, 1'b1);
 
     timeout_sweep(dropped);
+    header_meets_emission(dropped, late);
     merge_read_race(dropped);
     timeout_lowered();
     near_timeout();
@@ -821,7 +885,7 @@
   //  malformed
   // ==========================================================================
 
-  // An overflow cuts a fragment that waits for a slot, so its lane keeps it
+  // R10: an overflow cuts a fragment that waits for a slot, so its lane keeps it
   // open with no more words to come. With slots taken in order, that lane
   // is granted slot 0 when the event filling it leaves. Once R has expired,
   // the same crossing opens again in slot 0 under the open fragment, and
@@ -954,7 +1018,7 @@
     end
     wait_links_drained();
 
-    // FIFO overflow: a full table stalls lane 0 while its link keeps sending
+    // R12: a full table stalls lane 0 while its link keeps sending
     set_control(8'hFF, 1'b0);
     for (int index = 0; index < slot_count; index++)
       void'(add_fragment(new_group(next_ts(index), GROUP_MUST), index % 8, 0));
@@ -1029,7 +1093,7 @@
     spi_job = 1'b0;
   endtask
 
-  // Release lands step core cycles and a fraction after a word completes on
+  // R18: release lands step core cycles and a fraction after a word completes on
   // link 0, so the sweep covers every core edge of one word time
   task automatic pulse_resets(input bit core, input bit bx, input bit spi, input int step);
     realtime boundary;
@@ -1452,7 +1516,7 @@
     finish_traffic(0, 0, 0, -1, -1);
   endtask
 
-  // A clear and an increment in one cycle, decided exactly. A read and a
+  // R13 and R15: a clear and an increment in one cycle, decided exactly. A read and a
   // clear whose requests rise at the same point of a core cycle and at the
   // same distance from a violation cross by the same synchronizer, so they
   // reach the counter in the same cycle relative to its increment. The
