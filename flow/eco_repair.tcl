@@ -85,6 +85,41 @@ if {$mode eq "func"} {
     # repaired with 10% to spare
     repair_design -cap_margin 10
     unset_dont_use $repair_dont_use
+
+    # The SRAM inputs allow 0.6 ns of slew, which repair judges at the
+    # driver alone on the extraction. The wire added 0.15 ns on A_MEN of
+    # bank 0 in route-05, so each SRAM input's driver is sized up until the
+    # pin itself is within 0.54 ns.
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [get_property $pin slew_max_rise] eq ""} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family size]} {
+            continue
+        }
+        if {[dict exists $clocked_masters $master]} {
+            continue
+        }
+        foreach next {2 4 8 16} {
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            if {$slew <= 0.54} {
+                break
+            }
+            if {$next <= $size || [get_lib_cells -quiet */${family}_$next] eq ""} {
+                continue
+            }
+            replace_cell $cell ${family}_$next
+            puts [format "eco: %s %s -> %s_%d for %.3f ns at %s" [get_full_name $cell] $master $family $next \
+                $slew [get_full_name $pin]]
+        }
+    }
     report_slack "$mode $corner after electrical repair"
 }
 
