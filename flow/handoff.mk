@@ -77,8 +77,8 @@ $(HANDOFF)/brecon_chip_%.lib: $(HANDOFF_WORK)/model_%.sha $(HANDOFF_WORK)/func_m
 
 # Chains traced through the final database, and compared with the chain
 # file of the stitching flop for flop
-$(HANDOFF)/scan_chains.def.txt: $(HANDOFF_WORK)/layout.sha doc/scan_chains.txt scripts/scan_chain_defs.py
-	$(ODB_PY) scripts/scan_chain_defs.py $(FINAL_ODB) --chains doc/scan_chains.txt --out $@
+$(HANDOFF)/scan_chains.def.txt: $(HANDOFF_WORK)/layout.sha $(FLOW)/place/chains.txt scripts/scan_chain_defs.py
+	$(ODB_PY) scripts/scan_chain_defs.py $(FINAL_ODB) --chains $(FLOW)/place/chains.txt --out $@
 
 $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) FORCE
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) $(FINAL_ODB) $(HANDOFF_VIEWS)

@@ -16,8 +16,8 @@ RUN_NAME    ?= route-04
 
 # Traced through SCD and SCE on the final database and compared with the
 # chain file of the stitching, flop for flop
-$(FLOW)/final/scan_chains.def.txt: $(FINAL_DB) doc/scan_chains.txt scripts/scan_chain_defs.py scripts/check_chains.py
-	$(ODB_PY) scripts/scan_chain_defs.py $(FINAL_DB) --chains doc/scan_chains.txt --out $@
+$(FLOW)/final/scan_chains.def.txt: $(FINAL_DB) $(FLOW)/place/chains.txt scripts/scan_chain_defs.py scripts/check_chains.py
+	$(ODB_PY) scripts/scan_chain_defs.py $(FINAL_DB) --chains $(FLOW)/place/chains.txt --out $@
 
 scan-defs: $(FLOW)/final/scan_chains.def.txt
 

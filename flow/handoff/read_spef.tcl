@@ -29,11 +29,13 @@ set report [split [sta::redirect_string_end] "\n"]
 #  Unannotated drivers
 # ============================================================================
 
-# Two kinds of driver carry no wire and so no parasitics. A clock-tree dummy
-# load leaves its output open, and a port net joins only the port, its pad
+# Three kinds of driver carry no wire and so no parasitics. A clock-tree
+# dummy load leaves its output open, a cell whose loads repair took away
+# drives a net of one pin, and a port net joins only the port, its pad
 # cell's pad pin and the bond pad above it, which touch without a wire.
 set section  ""
 set open     0
+set dangling 0
 set pad_nets 0
 set partial  0
 foreach line $report {
@@ -64,6 +66,10 @@ foreach line $report {
         incr open
         continue
     }
+    if {[llength [get_pins -quiet -of_objects $net]] == 1} {
+        incr dangling
+        continue
+    }
     set abutted 1
     foreach net_pin [get_pins -quiet -of_objects $net] {
         set master [get_property [get_cells -of_objects $net_pin] ref_name]
@@ -78,6 +84,6 @@ foreach line $report {
         fail "net [get_full_name $net] of driver $name has no parasitics"
     }
 }
-puts "spef $corner open outputs $open, pad nets $pad_nets, partly annotated $partial"
+puts "spef $corner open outputs $open, drivers without load $dangling, pad nets $pad_nets, partly annotated $partial"
 
 verdict spef
