@@ -6,7 +6,7 @@
 FINAL_DB    ?= $(FLOW)/final/brecon.odb
 SIGNOFF_DIR ?= build/signoff/brecon
 UNIT_OUT    ?= build/units
-RUN_NAME    ?= route-04
+RUN_NAME    ?= route-05
 
 .PHONY: scan-defs unit-report
 
@@ -15,16 +15,18 @@ RUN_NAME    ?= route-04
 # ============================================================================
 
 # Traced through SCD and SCE on the final database and compared with the
-# chain file of the stitching, flop for flop
-$(FLOW)/final/scan_chains.def.txt: $(FINAL_DB) $(FLOW)/place/chains.txt scripts/scan_chain_defs.py scripts/check_chains.py
-	$(ODB_PY) scripts/scan_chain_defs.py $(FINAL_DB) --chains $(FLOW)/place/chains.txt --out $@
-
-scan-defs: $(FLOW)/final/scan_chains.def.txt
+# chain file of the stitching, flop for flop. The final database is taken
+# as it stands and is never a prerequisite, so that no stage reruns.
+scan-defs:
+	test -f $(FINAL_DB)
+	$(ODB_PY) scripts/scan_chain_defs.py $(FINAL_DB) --chains $(FLOW)/place/chains.txt \
+	  --out $(FLOW)/final/scan_chains.def.txt
 
 # ============================================================================
 #  Cells, area and power by unit
 # ============================================================================
 
-unit-report: $(FINAL_DB) $(FLOW)/synth/brecon.v
+unit-report:
+	test -f $(FINAL_DB) -a -f $(FLOW)/synth/brecon.v
 	$(PYTHON) scripts/unit_report.py --db $(FINAL_DB) --netlist $(FLOW)/synth/brecon.v \
 	  --signoff $(SIGNOFF_DIR) --out $(UNIT_OUT) --run $(RUN_NAME) --threads $(THREADS)
