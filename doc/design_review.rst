@@ -120,11 +120,11 @@ second reading of the plan done the same way. No requirement was eased.
        that runs the whole length. The longest lane-to-bank wire is about
        2 mm, inside the one traversal cycle.
      - run place-05 (channel density and a trial global route, at 32
-       slots) and the floorplan check on every layout. In route-04, at a
-       placement density of 0.50, the channel's bins reach 62% at most
-       after the tree and repair cells (65% in route-03, limit 60%), with no
-       global-route overflow. C4 setup is not met: the worst class of
-       route-04 is the lanes' header lookup, not the lane-to-bank wire.
+       slots) and the floorplan check on every layout. In route-05, with
+       timing-driven placement at a density of 0.50, the channel's bins
+       reach 56% at most after the tree, repair and ECO cells (62% in
+       route-04, limit 60%), with no global-route overflow, and C4 setup
+       is met at every corner.
    * - DR-10
      - The timer checks out_d against the out_clk rise of the same core
        edge, a zero-cycle hold that fails at the slow corner, and padding
@@ -168,8 +168,13 @@ second reading of the plan done the same way. No requirement was eased.
        stepping the read pointer one entry a cycle up to the synchronized
        write pointer. Pointers are cleared only under both resets.
      - reset_core, reset_bx, reset_all (assertion and release swept over the
-       core edges of one word time). The sign-off crossing check is
-       configured but not yet run.
+       core edges of one word time), the random-state reset runs, and the
+       proof link_fifo_fresh. The proof holds for one reset. With both
+       resets repeated at their minimum lengths it finds a stale read (task
+       repeated, ``make formal-misses``): rst_bx_n falls about 50 ns before
+       rst_core_n rises, the read side leaves reset before the cleared write
+       pointer has crossed, and two words never written are delivered. This
+       is open, as a listed miss.
    * - DR-14
      - The shift-clock divider has no defined start, so the first scan_clk
        edge may clock group 1 instead of group 0. The tester then drops

@@ -174,7 +174,9 @@ set core_x0     [expr {ceil($ring_depth / $site_width) * $site_width}]
 set util_core   [expr {($scan_area + $macro_area) / $target_util / $core_height}]
 set util_length [expr {ceil(2 * $core_x0 + ceil($util_core / $site_width) * $site_width)}]
 
-set die_length  [expr {max($ring_length, $util_length)}]
+if {$ring_length > $die_length} {
+    error "floorplan: the pad ring needs $ring_length um, over the frozen $die_length um"
+}
 set core_sites  [expr {int(floor(($die_length - 2 * $core_x0) / $site_width))}]
 set core_x1     [expr {$core_x0 + $core_sites * $site_width}]
 set core_y1     [expr {$core_y0 + $core_height}]

@@ -71,6 +71,11 @@ set place_site        CoreSite
 set die_height        1500.0
 set target_util       0.46
 
+# Outline frozen at RTL freeze, the length that 46% utilization gave then
+# (the die area goal). A later netlist fills it more or less, and the die
+# never grows with it.
+set die_length        5293.0
+
 # Pad ring: seal ring offset and bond pad, then the pad cell itself
 set sealring_offset   70.0
 set bondpad_size      70.0

@@ -18,3 +18,4 @@ route-02,route,-1.394,-207.3,-1.007,0,0,1028600
 route-03,eco,-2.195,-326.9,-0.453,0,0,
 eco-01,eco,-0.694,-21.1,0.010,,0,
 route-04,eco,-2.014,-160.9,0.003,0,0,1188401
+route-05,eco,0.128,0.0,0.050,0,0,1122651

@@ -12,19 +12,25 @@ protects them with RS(255,239) and sends them 16 bits wide at 60.12 MHz with a
 forwarded clock. The core runs at 120.24 MHz. It is one flat level, `brecon`,
 with top module `brecon_chip`, a 90-pad ring and ten SRAM macros.
 
-![Routed layout, run route-04](runs/route-04.png)
+![Routed layout, run route-05](runs/route-05.png)
 
 **The design is not signed off.** The full layout exists: clock trees in
 every mode, a route without router violations, and a GDS with the kit's seal
-ring and the project's metal, Activ and GatPoly fill (route-04, commit
-81a10d4). Its sign-off run (`--record`, verdict SIGNOFF FAIL) passed
-hold in every mode and corner, slew, antennas, the register clock slew,
-DRC, LVS, equivalence, crossings, gate-level simulation, power and IR drop, and missed func setup at the slow corner by 2.014 ns, two
-SRAM output loads and ten clock leaf fanouts. Its four failed checks
-(antenna, clocks, drc, record) pass in substance and failed only on pending
-rows left over from route-03, which are now removed. Func setup is limited by the
-lanes' header lookup, a logic path of about 30 cells from each lane to the
-slot table, which needs a register stage in the RTL. Every open item
+ring and the project's metal, Activ and GatPoly fill (route-05, flow of
+commit dd353e0). Its sign-off run (`--record`) ended in SIGNOFF FAIL with
+27 checks passed, one open and one failed. Setup and hold are met in func,
+shift and capture at every corner (func +0.128 ns at slow), and so are
+clock skew, register clock slew, DRC, LVS and the project's checks. The
+open item is the slew on one SRAM input (A_MEN of bank 0, 0.608 ns against
+0.595 ns at slow). The failed one is the die area goal: the floorplan still
+sized the die from the netlist, and the delay-mapped netlist made it 17 um
+longer than the outline frozen at RTL freeze (5,310 against 5,293 um).
+
+Both have fixes committed after route-05 and not yet run in full. The ECO
+sizes each SRAM input's driver by the pin's own slew (commit 4d198d3); a
+trial round of it on route-05's database left the pin at 0.337 ns after its
+reroute. The floorplan keeps the frozen length, which the delay-mapped scan
+netlist fills to about 46.3%, over the 46% that set it. Every open item
 stands in `signoff/pending` with its figure.
 
 RTL freeze is declared at commit 38849c0, the last change to `rtl/`. Later
@@ -37,32 +43,32 @@ measured so far and the run that gave it.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Link occupancy in the workload run | at least 60% | 63.84% | sign-off bench, route-04 | met |
-| Records lost in the workload run | 0 | 0 | sign-off bench, route-04 | met |
-| Output bytes per core cycle with a backlog | at least 1.0 | 1.0000 | sign-off bench, route-04 | met |
-| Testbench runs, RTL and both netlists | 12 pass | 12 pass on RTL, synthesized and final netlist | sign-off bench and gatesim, route-04 | met |
+| Link occupancy in the workload run | at least 60% | 63.84% | sign-off bench, route-05 | met |
+| Records lost in the workload run | 0 | 0 | sign-off bench, route-05 | met |
+| Output bytes per core cycle with a backlog | at least 1.0 | 1.0000 | sign-off bench, route-05 | met |
+| Testbench runs, RTL and both netlists | 12 pass | 12 pass on RTL, synthesized and final netlist | sign-off bench and gatesim, route-05 | met |
 | Reset runs from random flop states | pass | 20 of 20 (4 runs, seeds 1, 2, 3, 7, 11) | make reset-random | met |
-| Line and branch coverage | 90% | passed, 3 of 3 items (99.81% and 99.51% in route-03, RTL and bench unchanged since) | sign-off coverage, route-04 | met |
-| Mutants caught | 26 of 30, 14 of 20 | passed, survivors 1, 15, 95 and 99 as in route-03 | sign-off mutants, route-04 | met |
-| Cells | about 43,300 synthesized (plan as revised) | 43,289 synthesized, about 64,000 placed with tree, repair and clones | synth-01, route-04 | met |
-| Die outline | at most 1,500 um high, 7,939,500 um2 | 5,293 x 1,500 um, 7,939,500 um2 | route-04 | met |
-| Setup, func, slow corner | 0 ns | -2.014 ns on 303 endpoints (lane header lookup) | sign-off slack, route-04 | open |
-| Setup, shift and capture | 0 ns | met (capture +0.27 ns, shift +0.54 ns, slow) | sign-off slack, route-04 | met |
-| Hold, every mode and corner | 0 ns | met (+0.003 ns worst, shift and capture, fast) | sign-off slack, route-04 | met |
-| Output link against out_clk | inside the 1.8 ns window | setup +0.241, +0.759 and +1.038 ns (slow, typical, fast); hold +7.2 ns or more | scripts/out_link.py on route-04 | met |
-| Clock skew, core domain and each shift group | 0.6 ns | 0.697 ns core, 0.592 ns worst group (slow, after the ECO) | scripts/clock_skew.py, route-04 | open |
-| Register clock slew at typical | 150 ps | met on every pin | sign-off clocks, route-04 | met |
-| Slew, capacitance and fanout | Liberty limits | slew met; 2 SRAM outputs at 66 and 67 fF (64 fF); 10 clock leaf buffers at fanout 9 (8) | sign-off electrical, route-04 | open |
-| Hold buffers | under 8% of cell area | 1.17% | scripts/hold_area.py, route-04 | met |
-| Scan chains | 16, balanced within 5% | 16, 513 to 517 flops; shift simulation passes on the final netlist | scripts/check_chains.py, scripts/scan_shift_sim.py, route-04 | met |
-| Control outputs known after reset | no X | none | scripts/reset_xsim.py, route-04 | met |
-| Static IR drop at 1.25 x power | 24 mV (2%) | func 5.9 and 5.8 mV, shift 10.3 and 11.5 mV (VDD, VSS) | scripts/ir_drop.py, route-04 | met |
-| Static IR drop at the workload (sign-off) | 1.6% | met | sign-off ir, route-04 | met |
-| TopMetal2 spacing (TM2.bR) | 5 um | 0 violations | scripts/check_tm2_spacing.py, route-04 | met |
-| Channel cell density (floorplan) | 60% | 62% and 61% in two bins | scripts/check_floorplan.py, route-04 | open |
-| Router violations, antennas | 0 | 0 and 0 | sign-off routing and antenna, route-04 | met |
-| LVS | clean | clean | sign-off lvs, route-04 | met |
-| DRC with density | clean | clean, every part of the deck; 1,184 Pad.fR markers where bond pads meet their I/O cells are inside black boxes and not counted | sign-off drc, route-04 | met |
+| Line and branch coverage | 90% | passed, 3 of 3 items | sign-off coverage, route-05 | met |
+| Mutants caught | 26 of 30, 14 of 20 | passed; survivors 1, 15, 95 and 99, of which 1 and 99 are proved to make no difference at the ports, 95 is caught by the arbitration proof, and 15 is proved harmless for one reset only | sign-off mutants, route-05; make formal | met |
+| Cells | about 43,300 synthesized (plan as revised) | 43,951 synthesized, 63,419 placed with tree, repair and clones | route-05 | met |
+| Die outline | at most 1,500 um high, 7,939,500 um2 | 5,310 x 1,500 um, 7,965,000 um2 | sign-off goals, route-05 | open |
+| Setup, func, slow corner | 0 ns | +0.128 ns (typical +1.165, fast +1.289) | sign-off slack, route-05 | met |
+| Setup, shift and capture | 0 ns | met (shift +2.115 ns, capture +1.923 ns, slow) | sign-off slack, route-05 | met |
+| Hold, every mode and corner | 0 ns | met (+0.050 ns worst, capture and shift, fast) | sign-off slack, route-05 | met |
+| Output link against out_clk | inside the 1.8 ns window | setup +0.896, +1.165 and +1.289 ns (slow, typical, fast); hold +6.5 ns or more | scripts/out_link.py on route-05 | met |
+| Clock skew, core domain and each shift group | 0.6 ns | 0.495 ns core, 0.488 ns worst group (slow, after the ECO) | scripts/clock_skew.py, route-05 | met |
+| Register clock slew at typical | 150 ps | met on every pin | sign-off clocks, route-05 | met |
+| Slew, capacitance and fanout | Liberty limits | capacitance and fanout met; slew 0.608 ns on A_MEN of bank 0's SRAM (0.595 ns), every other pin met | sign-off electrical, route-05 | open |
+| Hold buffers | under 8% of cell area | 1.39% | scripts/hold_area.py, route-05 | met |
+| Scan chains | 16, balanced within 5% | 16, 513 to 517 flops; shift simulation passes on the final netlist | scripts/check_chains.py, scripts/scan_shift_sim.py, route-05 | met |
+| Control outputs known after reset | no X | none | scripts/reset_xsim.py, route-05 | met |
+| Static IR drop at 1.25 x power | 24 mV (2%) | func 7.8 and 9.2 mV, shift 9.7 and 9.5 mV (VDD, VSS) | scripts/ir_drop.py, route-05 | met |
+| Static IR drop at the workload (sign-off) | 1.6% | met | sign-off ir, route-05 | met |
+| TopMetal2 spacing (TM2.bR) | 5 um | 0 violations | scripts/check_tm2_spacing.py, route-05 | met |
+| Channel cell density (floorplan) | 60% | 56% at most | scripts/check_floorplan.py, route-05 | met |
+| Router violations, antennas | 0 | 0 and 0 | sign-off routing and antenna, route-05 | met |
+| LVS | clean | clean | sign-off lvs, route-05 | met |
+| DRC with density | clean | clean, every part of the deck (5,985 s) | sign-off drc, route-05 | met |
 
 The project's own checks (the scripts above and the floorplan checker) stand
 in for what the sign-off command does not measure. The SDC sets no slew
@@ -104,9 +110,17 @@ run's timing tables). `make reset-random` repeats the reset runs from
 random flop states, and `make stage-timing` tables setup and hold of every
 stage in each mode and corner.
 
+`make formal` runs the proofs beside the testbench in `formal/`, each with a
+check task on a broken design or stimulus that must fail. `make
+formal-misses` runs the one proof task that fails, the link FIFO with both
+resets repeated at their minimum lengths, which is an open item.
+`make scan-defs` traces the scan chains through the final database, and
+`make unit-report` tables cells, area and power by unit (runs/units-01.rst).
+
 The project needs these tools on the path: `signoff` (the sign-off command,
 required), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog,
-KLayout, Python 3 with pytest, and rumur for `make model`. The IHP SG13G2 kit is read from
+KLayout, Python 3 with pytest, rumur for `make model`, and SymbiYosys
+with Z3 for `make formal`. The IHP SG13G2 kit is read from
 `$PDK_ROOT/ihp-sg13g2` and the OpenROAD flow platform from
 `$FLOW_HOME/platforms/ihp-sg13g2`.
 
