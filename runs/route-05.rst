@@ -149,7 +149,7 @@ The verdict line is::
   at RTL freeze. The floorplan still took the length that 46% utilization
   gives for the netlist at hand, and delay mapping made the scan netlist
   0.67% larger. The floorplan now keeps the frozen 5,293 um length, where
-  the delay-mapped scan netlist comes to about 46.3% utilization, which
+  the delay-mapped scan netlist comes to 46.2% utilization, which
   stands in ``signoff/pending`` as a miss of the project's floorplan check.
 * Mutant survivors 1, 15, 95 and 99 remain in sign-off's count. Proofs in
   ``formal/`` show 1 and 99 equal at the ports, catch 95 by the arbitration

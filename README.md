@@ -30,7 +30,7 @@ Both have fixes committed after route-05 and not yet run in full. The ECO
 sizes each SRAM input's driver by the pin's own slew (commit 4d198d3); a
 trial round of it on route-05's database left the pin at 0.337 ns after its
 reroute. The floorplan keeps the frozen length, which the delay-mapped scan
-netlist fills to about 46.3%, over the 46% that set it. Every open item
+netlist fills to 46.2%, over the 46% that set it. Every open item
 stands in `signoff/pending` with its figure.
 
 RTL freeze is declared at commit 38849c0, the last change to `rtl/`. Later
