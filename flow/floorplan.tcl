@@ -15,6 +15,89 @@ set dbu   [$block getDbUnitsPerMicron]
 set report [open $build_dir/floorplan/floorplan.rpt w]
 
 # ============================================================================
+#  Tie groups
+# ============================================================================
+
+# A tie drives at most tie_fanout loads: the bits of one register in index
+# order (flops without a reset tie RESET_B high), or neighbouring pins of one
+# macro along its edge. Groups follow names and pin geometry only, so that the
+# floorplan counts them before anything is placed.
+set tie_fanout 8
+
+proc tie_load_key {iterm} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK"} {
+        set box [[$iterm getMTerm] getBBox]
+        return [list "macro [$inst getName]" [expr {[$box xMin] + [$box yMin]}]]
+    }
+    set name [$inst getName]
+    regsub {\$_[A-Za-z0-9_]+$} $name {} name
+    if {[regexp {^(.*?)\\?\[([0-9]+)\\?\]$} $name -> base index]} {
+        return [list "reg $base [[$iterm getMTerm] getName]" $index]
+    }
+    return [list "reg $name [[$iterm getMTerm] getName]" 0]
+}
+
+proc tie_groups {inst fanout} {
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load getInst] ne $inst} {
+                lassign [tie_load_key $load] key order
+                lappend loads [list $key $order [$load getInst] [[$load getMTerm] getName] $load]
+            }
+        }
+    }
+    set loads [lsort -integer -index 1 [lsort -dictionary -index 3 [lsort -dictionary -index 0 $loads]]]
+    set loads [lsort -dictionary -index 0 $loads]
+    set groups {}
+    set group {}
+    set current ""
+    foreach load $loads {
+        set key [lindex $load 0]
+        if {$key ne $current || [llength $group] >= $fanout} {
+            if {[llength $group] > 0} {
+                lappend groups $group
+            }
+            set group {}
+            set current $key
+        }
+        lappend group [lindex $load 4]
+    }
+    if {[llength $group] > 0} {
+        lappend groups $group
+    }
+    return $groups
+}
+
+proc split_tie {block inst port fanout} {
+    set master [$inst getMaster]
+    set base [$inst getName]
+    set old_net [[$inst findITerm $port] getNet]
+    set groups [tie_groups $inst $fanout]
+    set index 0
+    foreach group $groups {
+        set name "${base}_split$index"
+        set tie [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block "${name}_net"]
+        [$tie findITerm $port] connect $net
+        foreach load $group {
+            $load disconnect
+            $load connect $net
+        }
+        incr index
+    }
+    odb::dbInst_destroy $inst
+    if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+        odb::dbNet_destroy $old_net
+    }
+}
+
+# ============================================================================
 #  Pad plan
 # ============================================================================
 
@@ -131,23 +214,29 @@ set scan_step [expr {double([$scan_master getWidth] - [$plain_master getWidth]) 
     * [$scan_master getHeight] / $dbu / $dbu}]
 set scan_area [expr {$cell_area + $flop_count * $scan_step}]
 
-# Tie cells are split to one per load ahead of placement
-set tie_loads 0
+# Tie cells are split ahead of placement into ties of at most tie_fanout
+# loads each (tie_groups below), so the scan netlist holds one tie a group
 set tie_count 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getName] in [list [lindex $tielo_cell 0] [lindex $tiehi_cell 0]]} {
+set tie_loads 0
+set tie_split 0
+foreach tie [list $tielo_cell $tiehi_cell] {
+    lassign $tie cell port
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $cell} {
+            continue
+        }
         incr tie_count
+        set master [$inst getMaster]
         set tie_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                incr tie_loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
-            }
+        set groups [tie_groups $inst $tie_fanout]
+        incr tie_split [llength $groups]
+        foreach group $groups {
+            incr tie_loads [llength $group]
         }
     }
 }
 if {$tie_count > 0} {
-    set scan_area [expr {$scan_area + ($tie_loads - $tie_count) * $tie_area}]
+    set scan_area [expr {$scan_area + ($tie_split - $tie_count) * $tie_area}]
 }
 
 # Core height from the pad ring
@@ -187,6 +276,7 @@ foreach {key value} [list \
     flop_count           $flop_count \
     scan_step_um2        $scan_step \
     tie_loads            $tie_loads \
+    tie_cells            $tie_split \
     scan_area_um2        $scan_area \
     macro_area_um2       $macro_area \
     core_height_um       $core_height \
@@ -367,8 +457,11 @@ global_connect
 
 foreach tie [list $tielo_cell $tiehi_cell] {
     lassign $tie cell port
-    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
-    repair_tie_fanout -separation 5 $library/$cell/$port
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $cell} {
+            split_tie $block $inst $port $tie_fanout
+        }
+    }
 }
 
 close $report
