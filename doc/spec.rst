@@ -793,10 +793,18 @@ length is::
 
 and the die length is the larger of 4,040 um and L_core + 2 * 370 um. The
 plan's estimate of 0.68 mm2 of cells gave 4,050 um of core and a die about
-4,790 um long. The floorplan step computes the length from the synthesized
-netlist, and the run records give the result. Run place-05, at 32 slots
-with 49,007 cells, came to 5,555 um. No run record holds the length at
-24 slots yet.
+4,790 um long. Trial synthesis at RTL freeze gave 0.855 mm2 of scan-netlist
+cells, a core of 4,553 um and a die of 5,293 x 1,500 um. That outline is
+frozen. The floorplan step keeps it and reports the utilization that the
+netlist at hand gives, which the floorplan check holds to 46%.
+
+Every flop without a reset has its RESET_B pin tied high, and every unused
+SRAM test input is tied low. Neighbouring test inputs of one macro share a
+tie cell, at most eight of them, and every other tied pin has a tie of its
+own, so that 2,484 tied pins take 1,608 tie cells. With a tie for each pin,
+the delay-mapped netlist filled the frozen core to 46.2% (route-05). Shared
+SRAM ties bring the scan netlist to 854,131 um2 of cells and the core to
+45.98% (route-06).
 
 13.3 Macro placement
 --------------------

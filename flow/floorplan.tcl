@@ -18,10 +18,11 @@ set report [open $build_dir/floorplan/floorplan.rpt w]
 #  Tie groups
 # ============================================================================
 
-# A tie drives at most tie_fanout loads: the bits of one register in index
-# order (flops without a reset tie RESET_B high), or neighbouring pins of one
-# macro along its edge. Groups follow names and pin geometry only, so that the
-# floorplan counts them before anything is placed.
+# Neighbouring pins of one macro share a tie, at most tie_fanout of them
+# along its edge. Every other load keeps a tie of its own. With flops sharing
+# ties by register too, the timing-driven global placement aborted in the
+# timer (route-06 trials). Groups follow names and pin geometry only, so that
+# the floorplan counts them before anything is placed.
 set tie_fanout 8
 
 proc tie_load_key {iterm} {
@@ -31,12 +32,7 @@ proc tie_load_key {iterm} {
         set box [[$iterm getMTerm] getBBox]
         return [list "macro [$inst getName]" [expr {[$box xMin] + [$box yMin]}]]
     }
-    set name [$inst getName]
-    regsub {\$_[A-Za-z0-9_]+$} $name {} name
-    if {[regexp {^(.*?)\\?\[([0-9]+)\\?\]$} $name -> base index]} {
-        return [list "reg $base [[$iterm getMTerm] getName]" $index]
-    }
-    return [list "reg $name [[$iterm getMTerm] getName]" 0]
+    return [list "cell [$inst getName] [[$iterm getMTerm] getName]" 0]
 }
 
 proc tie_groups {inst fanout} {

@@ -21,16 +21,13 @@ set_dont_use $dont_use_cells
 set_dont_touch [get_cells u_core.u_clkctl.u_shift_buf_*]
 
 # The timing-driven pass can abort inside the timer on some netlists (an
-# index out of range in RequiredCmp::requiredsSave during rebuffering), seen
-# in its second reweighting at 31% overflow. One reweighting, at 64%, keeps
-# the repair and avoids it. make falls back to PLACE_MODE=routability if the
-# pass still aborts.
+# index out of range in RequiredCmp::requiredsSave during rebuffering). make
+# then reruns this stage with PLACE_MODE=routability.
 set timing_drive {-timing_driven}
 if {[info exists ::env(PLACE_MODE)] && $::env(PLACE_MODE) eq "routability"} {
     set timing_drive {}
 }
 global_placement {*}$timing_drive -routability_driven -density $place_density \
-    -timing_driven_net_reweight_overflow {64} \
     -pad_left 1 -pad_right 1
 
 # Buffers kept from the timing-driven repair join the supplies

@@ -78,8 +78,7 @@ abc -script $out_dir/abc.script -liberty $cell_lib {*}$dont_use_args -constr $ou
 splitnets
 opt_clean -purge
 
-# One tie cell of each kind, split in the floorplan into ties of at most
-# eight loads (a register's bits or neighbouring macro pins)
+# One tie cell of each kind, split in the floorplan
 hilomap -singleton -hicell {*}$tiehi_cell -locell {*}$tielo_cell
 
 # ============================================================================
