@@ -11,7 +11,7 @@ BACKEND_TCL := $(FLOW_SETUP) flow/backend.tcl
 # The project's own checks, each a key of signoff/pending
 OWN_CHECKS := clock_skew hold_area chains tm2_spacing floorplan scan_shift reset_x scan_enable ir_drop out_link
 
-.PHONY: tree align cts groute route eco finish gds route-image stage-timing signoff $(addprefix check-,$(OWN_CHECKS))
+.PHONY: tree align cts groute route eco finish gds route-image stage-timing group-hold signoff $(addprefix check-,$(OWN_CHECKS))
 
 # ============================================================================
 #  Stages
@@ -202,6 +202,20 @@ stage-timing:
 	grep -h '^stage' $(FLOW)/stage_*.log | sort > $(FLOW)/stage_timing.txt
 	cat $(FLOW)/stage_timing.txt
 	test $$(wc -l < $(FLOW)/stage_timing.txt) -eq $(words $(STAGE_RUNS))
+
+# Worst hold between registers of different shift groups, per launch and
+# capture group, in shift and capture at slow and fast, on the ECO's
+# extraction. Reads the database as it stands.
+GROUP_RUNS := shift_slow shift_fast capture_slow capture_fast
+
+group-hold:
+	test -f $(FLOW)/eco/brecon.odb
+	printf '%s\n' $(GROUP_RUNS) | xargs -P 4 -I RUN sh -c 'run=RUN; \
+	  MODE=$${run%_*} CORNER=$${run#*_} THREADS=1 \
+	  $(BACKEND) -log $(FLOW)/group_hold_RUN.log flow/group_hold.tcl > /dev/null'
+	grep -h '^group_hold' $(addprefix $(FLOW)/group_hold_,$(addsuffix .log,$(GROUP_RUNS))) > $(FLOW)/group_hold.txt
+	cat $(FLOW)/group_hold.txt
+	test $$(wc -l < $(FLOW)/group_hold.txt) -eq 48
 
 # ============================================================================
 #  Sign-off
