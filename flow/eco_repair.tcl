@@ -21,15 +21,10 @@ read_mode_sdc $mode
 set_wire_model
 set_dont_use $dont_use_cells
 
-# Estimates first, then the extraction over them. A net that the repair
-# changes is then estimated again on the calibrated wires. With the
-# extraction alone it lost its wires (EST-0027), and route-04's ECO read
-# setup 0.24 ns better before its reroute than after. On the first round's
-# database the estimates stop repair_design with EST-0104, so the second
-# round, which changes a few cells, times on the extraction alone.
-if {$round eq "round1"} {
-    estimate_parasitics -placement
-}
+# Both rounds time on the extraction alone. Estimates under it stopped
+# repair_design with EST-0104, on round 1's database in route-05 and on the
+# routed database in route-06. A net that a round changes has no wire in the
+# timer until the next extraction, which the second round repairs against.
 read_scaled_spefs $build_dir/$::env(ECO_SPEF) [list $corner]
 report_slack "$mode $corner routed"
 
