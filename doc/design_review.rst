@@ -166,15 +166,22 @@ second reading of the plan done the same way. No requirement was eased.
      - Each FIFO half sees the other domain's reset only through a
        synchronizer, for assertion too. A lone reset empties the FIFO by
        stepping the read pointer one entry a cycle up to the synchronized
-       write pointer. Pointers are cleared only under both resets.
+       write pointer. Pointers are cleared only under both resets. When the
+       two resets overlap, both must stay low together for at least three
+       clk_bx cycles (75 ns), so that the read side still clears its
+       pointer when the cleared write pointer arrives.
      - reset_core, reset_bx, reset_all (assertion and release swept over the
        core edges of one word time), the random-state reset runs, and the
-       proof link_fifo_fresh. The proof holds for one reset. With both
-       resets repeated at their minimum lengths it finds a stale read (task
-       repeated, ``make formal-misses``): rst_bx_n falls about 50 ns before
-       rst_core_n rises, the read side leaves reset before the cleared write
-       pointer has crossed, and two words never written are delivered. This
-       is open, as a listed miss.
+       proof link_fifo_fresh. The proof holds for one reset (task single),
+       and for both resets repeated at their minimum lengths under the
+       overlap rule, with the clk_bx edges on the core edges or half a core
+       period after them (tasks sequenced_aligned and sequenced_offset). An
+       overlap one 4.2 ns step shorter fails (task sequenced_short). Without
+       the rule the proof finds a stale read (task repeated, ``make
+       formal-misses``). After a shorter overlap the read side leaves its
+       cleared state before the cleared write pointer has crossed, steps
+       past it and delivers words never written. That case stays open as a
+       listed miss.
    * - DR-14
      - The shift-clock divider has no defined start, so the first scan_clk
        edge may clock group 1 instead of group 0. The tester then drops

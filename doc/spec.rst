@@ -267,6 +267,15 @@ a rst_spi_n inside a frame is still defined, for robustness, in the
 Brecon-EB interface, section 9. At power-up the three resets are asserted
 together.
 
+rst_core_n and rst_bx_n may overlap, but once both are low they must stay
+low together for at least three clk_bx cycles (75 ns). Each half of a link
+FIFO clears its pointer while it sees both resets (section 5.3). The write
+half takes up to three clk_bx cycles from the later fall to clear its
+pointer, and the read half must still see both resets when the cleared
+pointer has passed its synchronizer. After a shorter overlap the read half
+compares its cleared pointer with the old write pointer, steps past the
+cleared write pointer and can deliver words that were never written.
+
 Every reset acts on its level, so each flop is cleared whatever value it
 powers up with. The reset runs of the testbench repeat from random flop
 states (``make reset-random``: Verilator random initialization with seeds 1,

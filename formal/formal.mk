@@ -15,10 +15,11 @@ $(FORMAL)/%.done: formal/%.sby $(wildcard formal/*.sv) $(RTL)
 	cd formal && sby -f -j $(THREADS) --prefix ../$(FORMAL)/$* $*.sby $(FORMAL_TASKS_$*)
 	touch $@
 
-# The link FIFO proof holds for one reset, and fails with resets repeated at
-# their minimum lengths: a stale word is read when the two resets overlap by
-# about 50 ns. That task is a listed miss and runs alone.
-FORMAL_TASKS_link_fifo_fresh := single check
+# The link FIFO proof holds for one reset, and for resets repeated at their
+# minimum lengths as long as every overlap of the two lasts three clk_bx
+# cycles. A shorter overlap lets a stale word through, and the task without
+# the rule is a listed miss that runs alone.
+FORMAL_TASKS_link_fifo_fresh := single check sequenced_aligned sequenced_offset sequenced_short
 
 formal-misses:
 	mkdir -p $(FORMAL)

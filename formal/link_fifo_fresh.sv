@@ -4,7 +4,10 @@
 
 // The single task keeps both resets high after the first, as after the
 // reset that ends test mode. The check task lets a reset fall again at once
-// after its release.
+// after its release. The sequenced tasks keep both resets low together for
+// RESET_OVERLAP steps whenever they overlap, and fix the bunch clock at
+// BX_PHASE, where 2 puts its edges on core edges and 1 half a core period
+// after them.
 `ifdef RESET_GLITCH
 `define RELEASE_ALLOWED 1'b1
 `else
@@ -15,6 +18,10 @@
 `define SINGLE_RESET 1'b1
 `else
 `define SINGLE_RESET 1'b0
+`endif
+
+`ifndef RESET_OVERLAP
+`define RESET_OVERLAP 0
 `endif
 
 module link_fifo_fresh (
@@ -34,14 +41,21 @@ module link_fifo_fresh (
     logic [7:0]  flags;
     logic [31:0] rd_data;
     logic [3:0]  rd_edges = '0;
+`ifdef BX_PHASE
+    logic        wr_clk_last = 1'b0;
+    logic        rd_clk_last = 1'b1;
+    logic [2:0]  wr_steps    = `BX_PHASE;
+`else
     logic        wr_clk_last;
     logic        rd_clk_last;
-    logic        power_up;
     logic [2:0]  wr_steps;
+`endif
+    logic        power_up;
     logic        rst_bx_last;
     logic        rst_core_last;
     logic [3:0]  bx_reset_edges   = '0;
     logic [3:0]  core_reset_edges = '0;
+    logic [4:0]  overlap_steps    = '0;
 
     brecon_link_fifo dut (
         .wr_clk          (wr_clk),
@@ -126,6 +140,21 @@ module link_fifo_fresh (
         end
         if (core_reset_edges != 4'd12) begin
             assume (rst_core_n == rst_core_last || (rst_core_last && `RELEASE_ALLOWED));
+        end
+    end
+
+    // Reset overlap
+    always_ff @($global_clock) begin
+        if (rst_bx_n || rst_core_n) begin
+            overlap_steps <= '0;
+        end else if (overlap_steps < `RESET_OVERLAP) begin
+            overlap_steps <= overlap_steps + 5'd1;
+        end
+    end
+
+    always_comb begin
+        if (!rst_bx_last && !rst_core_last && overlap_steps < `RESET_OVERLAP) begin
+            assume (!rst_bx_n && !rst_core_n);
         end
     end
 
