@@ -92,8 +92,16 @@ define eco_round
 	grep -E 'DRT-0199' $(FLOW)/eco/$(1)_route.log | tail -2
 endef
 
-# ECO_ROUNDS=1 stops after the first round, for a run short of time
+# Later rounds repair func on the previous round's extraction, because the
+# nets that a round changes are timed without wires until they are routed.
+# ECO_ROUNDS sets the number of rounds, and 1 stops after the first.
 ECO_ROUNDS ?= 2
+ECO_LAST   := round$(ECO_ROUNDS)
+
+define eco_later
+	$(call eco_round,round$(1),eco/round$(2).odb,$(ECO_ROUND2),eco/round$(2).spef,round$(1))
+
+endef
 
 # The routed tree's leaf buffers are trimmed against its skew first, and
 # their nets are routed with the first round's.
@@ -104,13 +112,10 @@ $(FLOW)/eco/brecon.odb: $(FLOW)/eco/inputs.sha
 	  $(BACKEND) -log $(FLOW)/eco/trim_shift.log flow/skew_trim.tcl > /dev/null
 	grep -hE '^trim: [a-z]' $(FLOW)/eco/trim_func.log $(FLOW)/eco/trim_shift.log
 	$(call eco_round,round1,eco/trim.odb,$(ECO_STEPS),route/brecon.spef,round1)
-ifeq ($(ECO_ROUNDS),1)
+	$(foreach n,$(wordlist 2,$(ECO_ROUNDS),1 2 3 4 5),$(call eco_later,$(n),$(word $(n),0 1 2 3 4)))
 	for file in odb def spef slow.spef typ.spef fast.spef; do \
-	  cp $(FLOW)/eco/round1.$$file $(FLOW)/eco/brecon.$$file; \
+	  cp $(FLOW)/eco/$(ECO_LAST).$$file $(FLOW)/eco/brecon.$$file; \
 	done
-else
-	$(call eco_round,round2,eco/round1.odb,$(ECO_ROUND2),eco/round1.spef,brecon)
-endif
 	for step in $(ECO_STEPS); do \
 	  MODE=$${step%_*} CORNER=$${step#*_} \
 	    $(BACKEND) -log $(FLOW)/eco/report_$$step.log flow/eco_report.tcl > /dev/null & \

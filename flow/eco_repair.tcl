@@ -76,10 +76,39 @@ global_route -start_incremental
 set_max_transition $repair_max_slew [current_design]
 if {$mode eq "func"} {
     set_dont_use $repair_dont_use
+    # Antenna diodes count as loads in repair_design, though not in sign-off's
+    # fanout check. It put unrouted trees of small buffers on 23 nets that
+    # were over the cells' fanout limit of 8 only through their diodes
+    # (route-06, -0.679 ns after the first round), so those nets are kept.
+    set diode_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+            continue
+        }
+        set loads 0
+        set diodes 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+                if {[[[$iterm getInst] getMaster] getName] eq $diode_cell} {
+                    incr diodes
+                }
+            }
+        }
+        if {$loads > 8 && $loads - $diodes <= 8} {
+            $net setDoNotTouch 1
+            lappend diode_nets $net
+        }
+    }
+
     # Two SRAM outputs ended 5% over their 64 fF after routing, so loads are
     # repaired with 10% to spare
     repair_design -cap_margin 10
     unset_dont_use $repair_dont_use
+    foreach net $diode_nets {
+        $net setDoNotTouch 0
+    }
+    puts "eco: $mode $corner [llength $diode_nets] nets over the fanout limit only through diodes kept from repair_design"
 
     # The SRAM inputs allow 0.6 ns of slew, which repair judges at the
     # driver alone on the extraction. The wire added 0.15 ns on A_MEN of
@@ -114,6 +143,41 @@ if {$mode eq "func"} {
             puts [format "eco: %s %s -> %s_%d for %.3f ns at %s" [get_full_name $cell] $master $family $next \
                 $slew [get_full_name $pin]]
         }
+    }
+
+    # A bank pin still over then gets a buffer at the pin. An input's driver
+    # may already be at its largest size with its register far from the bank
+    # (A_DIN[8] of bank 3, 0.612 ns in route-06), and repair leaves a bank
+    # output's wire alone (A_DOUT[22] of bank 5, 72.6 fF against 64 fF).
+    set dbu [$block getDbUnitsPerMicron]
+    set index 0
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        if {[get_property $pin direction] eq "input"} {
+            if {[get_property $pin slew_max_rise] eq ""} {
+                continue
+            }
+            set figure [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            set over [expr {$figure > 0.54}]
+            set options [list -load_pins $pin -buffer_cell sg13g2_buf_8]
+        } else {
+            set figure [expr {[$net capacitance [sta::cmd_scene] max] * 1e15}]
+            set over [expr {$figure > 0.9 * 64}]
+            set options [list -net $net -buffer_cell sg13g2_buf_4]
+        }
+        if {!$over} {
+            continue
+        }
+        set box [[$block findITerm [get_full_name $pin]] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        insert_buffer {*}$options -location [list $x $y] \
+            -buffer_name eco_${round}_bank_buffer_$index -net_name eco_${round}_bank_net_$index
+        puts [format "eco: buffer at %s (%.3f)" [get_full_name $pin] $figure]
+        incr index
     }
     report_slack "$mode $corner after electrical repair"
 }
