@@ -866,8 +866,12 @@ The static drop must stay within 2% of 1.20 V (24 mV) per rail at 1.25 times
 the power of each mode, that is the functional workload and shift at 50%
 toggle. Static drop scales with current, so at each mode's own power the
 limit is 2% / 1.25 = 1.6% (19.2 mV). The chip has one level, so the whole
-budget belongs to it. The planned power is about 40 mW at the workload, an
-estimate until the first power run.
+budget belongs to it. The plan estimated about 40 mW at the workload. The
+signed-off layout (route-07, runs/units-03.rst) draws 90.67 mW at the
+typical corner at the workload: 61.1 mW on the core supply, of which the
+clock tree takes 34.4 mW, and 29.6 mW in the pads, which switch their board
+loads. Shift at 50% toggle draws 215.6 mW, 140.2 mW of it on the core
+supply.
 
 15 Timing budgets
 =================

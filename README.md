@@ -12,28 +12,27 @@ protects them with RS(255,239) and sends them 16 bits wide at 60.12 MHz with a
 forwarded clock. The core runs at 120.24 MHz. It is one flat level, `brecon`,
 with top module `brecon_chip`, a 90-pad ring and ten SRAM macros.
 
-![Routed layout, run route-06](runs/route-06.png)
+![Signed-off layout, run route-07](runs/route-07.png)
 
-**The design is not signed off.** The full layout exists: clock trees in
-every mode, a route without router violations, and a GDS with the kit's seal
-ring and the project's metal, Activ and GatPoly fill, on the 5,293 x
-1,500 um outline frozen at RTL freeze (route-06, flow of commit b018af9,
-built from an empty folder). Its sign-off run (`--record`) ended in SIGNOFF
-FAIL with 26 checks passed and two failed, and every project check passed.
-The die area goal, DRC, LVS, clock skew, hold in every mode and corner and
-the floorplan's 46% utilization (45.98%) are met. The misses are func setup
-at slow (-0.350 ns, where the route met +0.086 ns and the ECO broke it) and
-two SRAM pins (slew 0.612 ns on A_DIN[8] of bank 3 against 0.595 ns, and
-72.6 fF on A_DOUT[22] of bank 5 against 64 fF).
+**Release 1.0 is commit e3a3868, signed off.** Its release run, route-07,
+ran the whole flow from an empty build folder in a clean checkout of that
+commit (`GROUTE_GATE=report make signoff THREADS=10 SIGNOFF_ARGS=--record`)
+and ended in
 
-Both have fixes committed after route-06 (commit 68110a8). The ECO keeps
-nets that are over the fanout limit only through antenna diodes from
-repair_design, which had put unrouted trees of small buffers on them, and
-it buffers any SRAM pin still over at the pin. A trial of that ECO on
-route-06's routed database met setup and hold in every mode and corner
-(func +0.085 ns at slow) and left no SRAM pin over, but sign-off has not
-read it. The next full run from an empty folder settles both. Every open
-item stands in `signoff/pending` with its figure.
+    SIGNOFF PASS brecon: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with every project check passing. The layout is a GDS with the kit's seal
+ring and the project's metal, Activ and GatPoly fill on the 5,293 x 1,500 um
+outline frozen at RTL freeze. Func setup at slow is +0.085 ns, hold +0.036
+ns at worst, and DRC, LVS and the electrical limits are clean. The record
+is runs/route-07.rst, and `signoff/pending` holds no row. Later commits
+change only documents and run records.
+
+What stays open outside sign-off: rst_core_n and rst_bx_n that are both low
+for less than 75 ns can make a link FIFO deliver words that were never
+written. The specification (section 5.2) and the integration notes make a
+75 ns overlap a board rule, and `make formal-misses` runs the proof without
+that rule, which fails. Capture-mode power was not computed.
 
 RTL freeze is declared at commit 38849c0, the last change to `rtl/`. Later
 RTL changes need a reason from a report, a review or a failing test.
@@ -41,36 +40,36 @@ RTL changes need a reason from a report, a review or a failing test.
 ## Targets and results
 
 The table below holds each target of the specification against the figure
-measured so far and the run that gave it.
+measured in the release run or the run named.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Link occupancy in the workload run | at least 60% | 63.84% | sign-off bench, route-06 | met |
-| Records lost in the workload run | 0 | 0 | sign-off bench, route-06 | met |
-| Output bytes per core cycle with a backlog | at least 1.0 | 1.0000 | sign-off bench, route-06 | met |
-| Testbench runs, RTL and both netlists | 12 pass | 12 pass on RTL, synthesized and final netlist | sign-off bench and gatesim, route-06 | met |
+| Link occupancy in the workload run | at least 60% | 63.84% | sign-off bench, route-07 | met |
+| Records lost in the workload run | 0 | 0 | sign-off bench, route-07 | met |
+| Output bytes per core cycle with a backlog | at least 1.0 | 1.0000 | sign-off bench, route-07 | met |
+| Testbench runs, RTL and both netlists | 12 pass | 12 pass on RTL, synthesized and final netlist | sign-off bench and gatesim, route-07 | met |
 | Reset runs from random flop states | pass | 20 of 20 (4 runs, seeds 1, 2, 3, 7, 11) | make reset-random | met |
-| Line and branch coverage | 90% | passed, 3 of 3 items | sign-off coverage, route-06 | met |
-| Mutants caught | 26 of 30, 14 of 20 | passed; survivors 1, 15, 95 and 99, of which 1 and 99 are proved to make no difference at the ports, 95 is caught by the arbitration proof, and 15 (a link FIFO word gate's scan enable stuck low) changes nothing outside test mode, which the link FIFO proof ties off, and that proof holds for one reset and under the reset overlap rule | sign-off mutants, route-06; make formal | met |
-| Cells | about 43,300 synthesized (plan as revised) | 43,951 synthesized, 63,419 placed with tree, repair and clones | route-05 | met |
-| Die outline | at most 1,500 um high, 7,939,500 um2 | 5,293 x 1,500 um, 7,939,500 um2 | sign-off goals, route-06 | met |
-| Setup, func, slow corner | 0 ns | -0.350 ns after the ECO (+0.086 ns routed; fast +1.276) | sign-off slack, route-06 | open |
-| Setup, shift and capture | 0 ns | met (shift and capture +1.298 ns, slow) | sign-off slack, route-06 | met |
-| Hold, every mode and corner | 0 ns | met (+0.043 ns worst, func and capture, fast) | sign-off slack, route-06 | met |
-| Output link against out_clk | inside the 1.8 ns window | setup +0.834, +1.134 and +1.276 ns (slow, typical, fast); hold +6.5 ns or more | scripts/out_link.py on route-06 | met |
-| Clock skew, core domain and each shift group | 0.6 ns | 0.523 ns core, 0.486 ns worst group (slow, after the ECO) | scripts/clock_skew.py, route-06 | met |
-| Register clock slew at typical | 150 ps | met on every pin | sign-off clocks, route-06 | met |
-| Slew, capacitance and fanout | Liberty limits | fanout met; slew 0.612 ns on A_DIN[8] of bank 3 (0.595 ns) and 72.6 fF on A_DOUT[22] of bank 5 (64 fF), every other pin met | sign-off electrical, route-06 | open |
-| Hold buffers | under 8% of cell area | 1.23% | scripts/hold_area.py, route-06 | met |
-| Scan chains | 16, balanced within 5% | 16, 513 to 517 flops; shift simulation passes on the final netlist | scripts/check_chains.py, scripts/scan_shift_sim.py, route-06 | met |
-| Control outputs known after reset | no X | none | scripts/reset_xsim.py, route-06 | met |
-| Static IR drop at 1.25 x power | 24 mV (2%) | func 6.3 and 6.3 mV, shift 8.5 and 8.4 mV (VDD, VSS) | scripts/ir_drop.py, route-06 | met |
-| Static IR drop at the workload (sign-off) | 1.6% | met | sign-off ir, route-06 | met |
-| TopMetal2 spacing (TM2.bR) | 5 um | 0 violations | scripts/check_tm2_spacing.py, route-06 | met |
-| Channel cell density and utilization (floorplan) | 60% and 46% | 57.6% at most, scan netlist at 45.98% | scripts/check_floorplan.py, route-06 | met |
-| Router violations, antennas | 0 | 0 and 0 | sign-off routing and antenna, route-06 | met |
-| LVS | clean | clean | sign-off lvs, route-06 | met |
-| DRC with density | clean | clean, every part of the deck (5,275 s) | sign-off drc, route-06 | met |
+| Line and branch coverage | 90% | passed, 3 of 3 items | sign-off coverage, route-07 | met |
+| Mutants caught | 26 of 30, 14 of 20 | passed; survivors 1, 15, 95 and 99, of which 1 and 99 are proved to make no difference at the ports, 95 is caught by the arbitration proof, and 15 (a link FIFO word gate's scan enable stuck low) changes nothing outside test mode, which the link FIFO proof ties off, and that proof holds for one reset and under the reset overlap rule | sign-off mutants, route-07; make formal | met |
+| Cells | about 43,300 synthesized (plan as revised) | 44,051 synthesized, 63,069 placed with tree, repair and clones | runs/units-03.rst, route-07 | met |
+| Die outline | at most 1,500 um high, 7,939,500 um2 | 5,293 x 1,500 um, 7,939,500 um2 | sign-off goals, route-07 | met |
+| Setup, func, slow corner | 0 ns | +0.085 ns (typical +1.134, fast +1.276) | sign-off slack, route-07 | met |
+| Setup, shift and capture | 0 ns | shift +2.271 ns, capture +2.047 ns (slow) | sign-off slack, route-07 | met |
+| Hold, every mode and corner | 0 ns | +0.036 ns worst (func and capture, fast) | sign-off slack, route-07 | met |
+| Output link against out_clk | inside the 1.8 ns window | setup +0.834, +1.134 and +1.276 ns (slow, typical, fast); hold +6.5 ns or more | scripts/out_link.py on route-07 | met |
+| Clock skew, core domain and each shift group | 0.6 ns | 0.517 ns core, 0.480 ns worst group (slow, after the ECO) | scripts/clock_skew.py, route-07 | met |
+| Register clock slew at typical | 150 ps | met on every pin | sign-off clocks, route-07 | met |
+| Slew, capacitance and fanout | Liberty limits | no pin over in any mode or corner | sign-off electrical, route-07 | met |
+| Hold buffers | under 8% of cell area | 1.23% | scripts/hold_area.py, route-07 | met |
+| Scan chains | 16, balanced within 5% | 16, 513 to 517 flops; shift simulation passes on the final netlist | scripts/check_chains.py, scripts/scan_shift_sim.py, route-07 | met |
+| Control outputs known after reset | no X | none | scripts/reset_xsim.py, route-07 | met |
+| Static IR drop at 1.25 x power | 24 mV (2%) | func 6.3 and 6.3 mV, shift 8.5 and 8.4 mV (VDD, VSS) | scripts/ir_drop.py, route-07 | met |
+| Static IR drop at the workload (sign-off) | 1.6% | 0.215% (2.58 mV, VDD) | sign-off ir, route-07 | met |
+| TopMetal2 spacing (TM2.bR) | 5 um | 0 violations | scripts/check_tm2_spacing.py, route-07 | met |
+| Channel cell density and utilization (floorplan) | 60% and 46% | 57.6% at most, scan netlist at 45.98% | scripts/check_floorplan.py, route-07 | met |
+| Router violations, antennas | 0 | 0 and 0 | sign-off routing and antenna, route-07 | met |
+| LVS | clean | clean | sign-off lvs, route-07 | met |
+| DRC with density | clean | clean, every part of the deck (6,360 s) | sign-off drc, route-07 | met |
 
 The project's own checks (the scripts above and the floorplan checker) stand
 in for what the sign-off command does not measure. The SDC sets no slew
@@ -120,7 +119,7 @@ of rst_core_n and rst_bx_n lasts 75 ns, the rule of the specification's
 section 5.2. `make formal-misses` runs the one task that fails, the same
 resets without that rule, which the design does not handle.
 `make scan-defs` traces the scan chains through the final database, and
-`make unit-report` tables cells, area and power by unit (runs/units-01.rst).
+`make unit-report` tables cells, area and power by unit (runs/units-03.rst for route-07).
 
 The project needs these tools on the path: `signoff` (the sign-off command,
 required), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog,
