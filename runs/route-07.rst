@@ -115,6 +115,14 @@ The verdict line is::
 
     SIGNOFF PASS brecon: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+The same layout was then judged with the release bars (``signoff run
+signoff/brecon.toml --release -j 12`` with an output folder of its own).
+At a release of over 10,000 cells the tool leaves out the kit's extra DRC
+rules, which the run above had passed, and it compares the figures with
+runs/signoff.csv (record, 19 of 19 items). Its verdict line is::
+
+    SIGNOFF PASS brecon: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 The worst setup path in func at slow runs from A_DOUT[23] of bank 3 to its
 read register in the put engine (+0.085 ns); the worst hold (+0.036 ns, func
 and capture at fast) ends at A_DIN[3] of the second output buffer. The

@@ -21,7 +21,9 @@ and ended in
 
     SIGNOFF PASS brecon: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-with every project check passing. The layout is a GDS with the kit's seal
+with every project check passing. The same layout judged with the release
+bars (`signoff run signoff/brecon.toml --release`) ended in SIGNOFF PASS
+with 30 passed, its figures equal to `runs/signoff.csv`. The layout is a GDS with the kit's seal
 ring and the project's metal, Activ and GatPoly fill on the 5,293 x 1,500 um
 outline frozen at RTL freeze. Func setup at slow is +0.085 ns, hold +0.036
 ns at worst, and DRC, LVS and the electrical limits are clean. The record
