@@ -2,7 +2,9 @@
 #  Makefile    Flow targets from synthesis to placement
 # ============================================================================
 
-THREADS ?= 6
+# Threads of sign-off, checks and proofs. The flow stages run at the fixed
+# count of flow/setup.tcl whatever this is.
+THREADS ?= 10
 PYTHON  ?= python3
 FLOW    := build/flow
 export THREADS
@@ -12,7 +14,7 @@ SCAN_REPLACE ?= flow/scan_replace.tcl
 SCAN_STITCH  ?= flow/scan_stitch.tcl
 export SCAN_REPLACE SCAN_STITCH
 
-OPENROAD := openroad -no_init -exit -threads $(THREADS)
+OPENROAD := openroad -no_init -exit
 ODB_PY   := openroad -python -no_init -exit
 STAMP    := $(PYTHON) scripts/stamp.py write
 MODES    := func shift capture

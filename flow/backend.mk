@@ -202,7 +202,7 @@ STAGE_RUNS := $(foreach stage,place cts groute route eco,$(foreach step,$(ECO_ST
 stage-timing:
 	test -f $(FLOW)/eco/brecon.odb
 	printf '%s\n' $(STAGE_RUNS) | xargs -P 4 -I RUN sh -c 'run=RUN; step=$${run#*/}; \
-	  STAGE=$${run%/*} MODE=$${step%_*} CORNER=$${step#*_} THREADS=1 \
+	  STAGE=$${run%/*} MODE=$${step%_*} CORNER=$${step#*_} REPORT_THREADS=1 \
 	  $(BACKEND) -log $(FLOW)/stage_$$(echo RUN | tr / _).log flow/stage_timing.tcl > /dev/null'
 	grep -h '^stage' $(FLOW)/stage_*.log | sort > $(FLOW)/stage_timing.txt
 	cat $(FLOW)/stage_timing.txt
@@ -216,7 +216,7 @@ GROUP_RUNS := shift_slow shift_fast capture_slow capture_fast
 group-hold:
 	test -f $(FLOW)/eco/brecon.odb
 	printf '%s\n' $(GROUP_RUNS) | xargs -P 4 -I RUN sh -c 'run=RUN; \
-	  MODE=$${run%_*} CORNER=$${run#*_} THREADS=1 \
+	  MODE=$${run%_*} CORNER=$${run#*_} REPORT_THREADS=1 \
 	  $(BACKEND) -log $(FLOW)/group_hold_RUN.log flow/group_hold.tcl > /dev/null'
 	grep -h '^group_hold' $(addprefix $(FLOW)/group_hold_,$(addsuffix .log,$(GROUP_RUNS))) > $(FLOW)/group_hold.txt
 	cat $(FLOW)/group_hold.txt
@@ -225,6 +225,10 @@ group-hold:
 # ============================================================================
 #  Sign-off
 # ============================================================================
+
+# The release command is 'make signoff' with nothing on its command line: it
+# writes the run's figures to runs/signoff.csv for the record.
+SIGNOFF_ARGS ?= --record
 
 # Every check runs even when one fails. An own check that fails is excused
 # only by a row of signoff/pending under its key; sign-off reads its own

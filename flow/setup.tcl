@@ -8,7 +8,12 @@
 
 set design_top    brecon_chip
 set build_dir     build/flow
-set threads       [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
+# The flow stages run at a fixed thread count, because timing-driven global
+# placement and detailed routing give results that depend on it (the
+# placement stopped at some counts), so the committed command repeats the
+# release. Report sessions that change nothing may set REPORT_THREADS.
+set flow_threads  10
+set threads       [expr {[info exists ::env(REPORT_THREADS)] ? $::env(REPORT_THREADS) : $flow_threads}]
 
 set core_period   8.3167
 

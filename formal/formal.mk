@@ -5,7 +5,7 @@
 FORMAL  := build/formal
 PROOFS  := link_rx_window link_fifo_fresh put_port_enable put_round_robin regs_counter
 
-.PHONY: formal formal-misses
+.PHONY: formal
 
 formal: $(PROOFS:%=$(FORMAL)/%.done)
 
@@ -15,12 +15,10 @@ $(FORMAL)/%.done: formal/%.sby $(wildcard formal/*.sv) $(RTL)
 	cd formal && sby -f -j $(THREADS) --prefix ../$(FORMAL)/$* $*.sby $(FORMAL_TASKS_$*)
 	touch $@
 
-# The link FIFO proof holds for one reset, and for resets repeated at their
-# minimum lengths as long as every overlap of the two lasts three clk_bx
-# cycles. A shorter overlap lets a stale word through, and the task without
-# the rule is a listed miss that runs alone.
-FORMAL_TASKS_link_fifo_fresh := single check sequenced_aligned sequenced_offset sequenced_short
-
-formal-misses:
-	mkdir -p $(FORMAL)
-	cd formal && sby -f -j $(THREADS) --prefix ../$(FORMAL)/link_fifo_fresh link_fifo_fresh.sby repeated
+# The link FIFO proof holds for resets in any order and with any overlap,
+# at their minimum lengths: from any start for one reset (single) and for
+# repeated resets at any clock phase (repeated), from a cleared start at the
+# two clock phases (aligned, offset), and with releases shorter than the
+# synchronizers (glitch). Task broken runs the link FIFO of release 1.0 and
+# must fail.
+FORMAL_TASKS_link_fifo_fresh := single repeated aligned offset glitch broken

@@ -2,12 +2,12 @@
 //  link_fifo_fresh.sv    Link FIFO reads only words written since reset
 // ============================================================================
 
+// The two resets fall and rise independently, in any order and with any
+// overlap or none, each holding every level for at least twelve core edges.
 // The single task keeps both resets high after the first, as after the
-// reset that ends test mode. The check task lets a reset fall again at once
-// after its release. The sequenced tasks keep both resets low together for
-// RESET_OVERLAP steps whenever they overlap, and fix the bunch clock at
-// BX_PHASE, where 2 puts its edges on core edges and 1 half a core period
-// after them.
+// reset that ends test mode. The glitch task lets a reset fall again at once
+// after its release. BX_PHASE fixes the bunch clock, where 2 puts its edges
+// on core edges and 1 half a core period after them.
 `ifdef RESET_GLITCH
 `define RELEASE_ALLOWED 1'b1
 `else
@@ -18,10 +18,6 @@
 `define SINGLE_RESET 1'b1
 `else
 `define SINGLE_RESET 1'b0
-`endif
-
-`ifndef RESET_OVERLAP
-`define RESET_OVERLAP 0
 `endif
 
 module link_fifo_fresh (
@@ -55,7 +51,6 @@ module link_fifo_fresh (
     logic        rst_core_last;
     logic [3:0]  bx_reset_edges   = '0;
     logic [3:0]  core_reset_edges = '0;
-    logic [4:0]  overlap_steps    = '0;
 
     brecon_link_fifo dut (
         .wr_clk          (wr_clk),
@@ -140,21 +135,6 @@ module link_fifo_fresh (
         end
         if (core_reset_edges != 4'd12) begin
             assume (rst_core_n == rst_core_last || (rst_core_last && `RELEASE_ALLOWED));
-        end
-    end
-
-    // Reset overlap
-    always_ff @($global_clock) begin
-        if (rst_bx_n || rst_core_n) begin
-            overlap_steps <= '0;
-        end else if (overlap_steps < `RESET_OVERLAP) begin
-            overlap_steps <= overlap_steps + 5'd1;
-        end
-    end
-
-    always_comb begin
-        if (!rst_bx_last && !rst_core_last && overlap_steps < `RESET_OVERLAP) begin
-            assume (!rst_bx_n && !rst_core_n);
         end
     end
 

@@ -34,6 +34,11 @@ module brecon_link_fifo (
     logic        wr_core_released;
     logic        wr_block;
     logic        wr_both;
+    logic        clear_request;
+    logic        clear_request_held;
+    logic        clear_pending;
+    logic        clear_ack_wr;
+    logic        wr_clear;
     logic [2:0]  wr_pointer;
     logic [2:0]  wr_pointer_next;
     logic [2:0]  wr_gray;
@@ -47,7 +52,9 @@ module brecon_link_fifo (
     logic        rd_bx_released;
     logic        rd_core_released;
     logic        rd_block;
-    logic        rd_both;
+    logic        clear_request_rd;
+    logic        clear_ack;
+    logic        rd_clear;
     logic [2:0]  rd_pointer;
     logic [2:0]  rd_pointer_next;
     logic [2:0]  rd_gray;
@@ -87,9 +94,43 @@ module brecon_link_fifo (
         .q     (rd_gray_wr)
     );
 
-    assign wr_block   = !wr_bx_released || !wr_core_released;
-    assign wr_both    = !wr_bx_released && !wr_core_released;
-    assign wr_reset_n = test_mode ? rst_bx_n : wr_bx_released;
+    brecon_sync2 u_clear_ack_sync (
+        .clk   (wr_clk),
+        .rst_n (1'b1),
+        .d     (clear_ack),
+        .q     (clear_ack_wr)
+    );
+
+    // Pointer clearing. While the write half sees both resets it raises
+    // clear_request, which the read half answers with clear_ack once its own
+    // pointer is cleared, a four-phase handshake through two-flop
+    // synchronizers. The write pointer is cleared from the second cycle of
+    // the request, so that the read half sees the request, and stops
+    // reading, before the cleared Gray pointer reaches it. The request
+    // falls only once the acknowledge has come and the overlap has ended.
+    // Both halves stay blocked until the handshake is back at rest, so a
+    // read half that saw no overlap, or saw it for longer or shorter than
+    // the write half, is still cleared, and an overlap of any length either
+    // clears both pointers or neither. A request that rises again while the
+    // last acknowledge is still high may end early, but both pointers have
+    // stayed cleared since that handshake, as both halves were blocked. The
+    // request is set by the resets alone, so that it also settles from an
+    // unknown start in simulation.
+    assign wr_both  = !wr_bx_released && !wr_core_released;
+    assign wr_clear = clear_request && clear_request_held;
+
+    always_ff @(posedge wr_clk) begin
+        if (wr_both) begin
+            clear_request <= 1'b1;
+        end else if (clear_ack_wr) begin
+            clear_request <= 1'b0;
+        end
+        clear_request_held <= clear_request;
+    end
+
+    assign clear_pending = clear_request || clear_request_held || clear_ack_wr;
+    assign wr_block      = !wr_bx_released || !wr_core_released || clear_pending;
+    assign wr_reset_n    = test_mode ? rst_bx_n : wr_bx_released;
 
     assign rd_pointer_wr   = {rd_gray_wr[2], ^rd_gray_wr[2:1], ^rd_gray_wr};
     assign full            = (wr_pointer[1:0] == rd_pointer_wr[1:0]) && (wr_pointer[2] != rd_pointer_wr[2]);
@@ -98,7 +139,7 @@ module brecon_link_fifo (
     assign wr_pointer_next = wr_pointer + 3'd1;
 
     always_ff @(posedge wr_clk) begin
-        if (wr_both) begin
+        if (wr_clear) begin
             wr_pointer <= '0;
             wr_gray    <= '0;
         end else if (wr_accept) begin
@@ -142,7 +183,7 @@ module brecon_link_fifo (
 
     // Counter event toggles
     always_ff @(posedge wr_clk) begin
-        if (wr_both) begin
+        if (wr_clear) begin
             event_toggle <= '0;
         end else if (!wr_block) begin
             event_toggle <= event_toggle ^ {overflow_pulse && !overflow_mute, lockloss_pulse, malformed_pulse};
@@ -174,9 +215,24 @@ module brecon_link_fifo (
         .q     (wr_gray_rd)
     );
 
-    assign rd_block    = !rd_bx_released || !rd_core_released;
-    assign rd_both     = !rd_bx_released && !rd_core_released;
+    brecon_sync2 u_clear_request_sync (
+        .clk   (rd_clk),
+        .rst_n (1'b1),
+        .d     (clear_request),
+        .q     (clear_request_rd)
+    );
+
+    // The read pointer is cleared while the write half's request is seen,
+    // and the acknowledge rises the cycle after the cleared Gray pointer has
+    // been registered, so that the write half sees it before it sees the
+    // acknowledge.
+    assign rd_clear    = clear_request_rd;
+    assign rd_block    = !rd_bx_released || !rd_core_released || clear_request_rd || clear_ack;
     assign rd_in_reset = rd_block;
+
+    always_ff @(posedge rd_clk) begin
+        clear_ack <= clear_request_rd && (rd_gray == 3'd0);
+    end
 
     assign wr_pointer_rd   = {wr_gray_rd[2], ^wr_gray_rd[2:1], ^wr_gray_rd};
     assign empty           = (rd_pointer == wr_pointer_rd);
@@ -190,7 +246,7 @@ module brecon_link_fifo (
     assign rd_step = rd_block ? !empty : (rd_en && rd_valid);
 
     always_ff @(posedge rd_clk) begin
-        if (rd_both) begin
+        if (rd_clear) begin
             rd_pointer <= '0;
             rd_gray    <= '0;
         end else if (rd_step) begin

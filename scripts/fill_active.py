@@ -177,5 +177,9 @@ for cell, box in ((activ_cell, activ_box), (gatpoly_cell, gatpoly_box)):
     print(f"fill_active: {cell.name:<18} {count:>8} tiles {added / 1e6:7.3f} mm2 "
           f"{100 * added / die_area:5.2f}% of the die")
 
-layout.write(out_file)
+# No time stamps, so that a rebuild can be compared with the release byte
+# for byte
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out_file, save_options)
 print(f"fill_active: {out_file} in {time.time() - start:.0f} s")

@@ -256,5 +256,9 @@ for name in METALS:
 #  Output
 # ============================================================================
 
-layout.write(out_file)
+# No time stamps, so that a rebuild can be compared with the release byte
+# for byte
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out_file, save_options)
 print(f"fill_metal: {out_file} in {time.time() - start:.0f} s")

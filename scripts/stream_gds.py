@@ -40,6 +40,10 @@ for cell in streamed.each_cell():
     if cell.is_empty() and not cell.name.startswith("RM_IHPSG13_1P_BITKIT"):
         print(f"stream_gds: cell {cell.name} has no layout")
         errors += 1
-streamed.write(out_file)
+# No time stamps, so that a rebuild can be compared with the release byte
+# for byte
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+streamed.write(out_file, save_options)
 print(f"stream_gds: {out_file}, {streamed.cells()} cells, {errors} without layout")
 sys.exit(1 if errors else 0)

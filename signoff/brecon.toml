@@ -81,12 +81,17 @@ reason = "The 10 pF board load is above the 2.63 pF Liberty limit of the 30 mA o
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core.gen_link*.u_link_fifo.*gray*"]
-reason = "Gray-coded FIFO pointers, one bit changing per write or read, each bit through a two-flop synchronizer"
+reason = "Gray-coded FIFO pointers, one bit changing per write or read, each bit through a two-flop synchronizer; a pointer is cleared only while the other half is held from using it by the clear handshake"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core.gen_link*.u_link_fifo.event_toggle*", "u_core.gen_link*.locked"]
 reason = "counter event toggles and the lock flag, each a level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.gen_link*.u_link_fifo.clear_request", "u_core.gen_link*.u_link_fifo.clear_ack"]
+reason = "pointer clear request and its acknowledge, a four-phase handshake of levels, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "other"
