@@ -393,9 +393,9 @@ rst_spi_n   SPI frames are ignored and spi_miso is 0. The      The next frame ma
 ==========  =================================================  ======================================================
 
 When several resets overlap, each acts as above, and when rst_core_n and
-rst_bx_n overlap the link FIFO pointers are also cleared. Such an overlap
-must last at least 75 ns, three clk_bx cycles (Brecon-EB specification,
-section 5.2).
+rst_bx_n overlap the link FIFO pointers are also cleared. The two resets may
+overlap by any amount or not at all, in any order (Brecon-EB
+specification, sections 5.2 and 5.3).
 
 A reset that arrives during a transfer between clocks never tears it. A link
 word is delivered whole or dropped whole. An SPI read returns the register's

@@ -267,14 +267,9 @@ a rst_spi_n inside a frame is still defined, for robustness, in the
 Brecon-EB interface, section 9. At power-up the three resets are asserted
 together.
 
-rst_core_n and rst_bx_n may overlap, but once both are low they must stay
-low together for at least three clk_bx cycles (75 ns). Each half of a link
-FIFO clears its pointer while it sees both resets (section 5.3). The write
-half takes up to three clk_bx cycles from the later fall to clear its
-pointer, and the read half must still see both resets when the cleared
-pointer has passed its synchronizer. After a shorter overlap the read half
-compares its cleared pointer with the old write pointer, steps past the
-cleared write pointer and can deliver words that were never written.
+rst_core_n and rst_bx_n may be applied alone, together or overlapping by
+any amount, in any order and as often as the minimum length allows. No rule
+on their overlap applies (section 5.3).
 
 Every reset acts on its level, so each flop is cleared whatever value it
 powers up with. The reset runs of the testbench repeat from random flop
@@ -301,12 +296,45 @@ entry per core cycle until it equals the synchronized write pointer. The
 FIFO thus empties without a multi-bit pointer jump crossing the boundary.
 The read data is taken from the storage word at the read pointer without a
 register, so it is valid in every cycle in which rd_valid is high.
-Both pointers are cleared to 0 only while each half sees both resets
-together, as at power-up. The read side flags its reset to the lane, which
-closes an open fragment as truncated. After both resets have ended, the
-receiver drops hits and trailers until the next header, and the lane drops,
-without counting them, any hit or trailer that it pops while it has no open
-fragment.
+
+Both pointers are cleared to 0 only by a four-phase handshake that the write
+half starts, as at power-up. While the write half sees both resets it
+raises a clear request, and it clears its own pointer from the request's
+second clk_bx cycle. The read half clears its pointer while it sees the
+synchronized request, and it raises the acknowledge one core cycle after its
+cleared pointer has been registered. The request falls once the acknowledge
+has arrived and the write half no longer sees both resets, and the
+acknowledge falls after the request. Each half refuses to write or read
+until the handshake is back at rest. The signals of the handshake are
+given in the following table.
+
+===============  ===========  =========================================================
+Signal           Clock        Function
+===============  ===========  =========================================================
+clear_request    clk_bx       set while the write half sees both resets, cleared by the
+                              acknowledge once they have ended
+clear_ack        clk_core     set while the read half sees the request and its pointer
+                              is 0, cleared with the request
+===============  ===========  =========================================================
+
+The read half never acts on its own view of the two resets together, so an
+overlap of any length, or none, leaves both pointers cleared or both as
+they were. Because the request precedes the cleared write pointer by a
+clk_bx cycle, the read half has stopped reading before the cleared pointer
+reaches it, and the write half sees the cleared read pointer before the
+acknowledge. Each pointer change that crosses the boundary is therefore
+read only while the other half is blocked. The handshake keeps a FIFO
+blocked for a few clk_bx cycles after the end of a reset that the write
+half saw as overlapping. rst_bx_n was then low, so the receiver must relock
+on four idle words (32 clk_bx cycles, section 6.1) before it writes again. The proof
+link_fifo_fresh (``make formal``) shows that a FIFO never delivers a word
+that was not written since its last clear, for every order and overlap of
+the two resets at their minimum lengths.
+
+The read side flags its reset to the lane, which closes an open fragment as
+truncated. After both resets have ended, the receiver drops hits and
+trailers until the next header, and the lane drops, without counting them,
+any hit or trailer that it pops while it has no open fragment.
 
 6 Link receiver
 ===============
