@@ -22,16 +22,18 @@ set_dont_touch [get_cells u_core.u_clkctl.u_shift_buf_*]
 
 # The timing-driven pass can abort inside the timer (an index out of range
 # in RequiredCmp::requiredsSave while the resizer rebuffers). On the 1.1
-# netlist the second of the default two reweights, at 19% overflow, aborted
-# at 1 and at 10 threads, and placement without timing then left -3.5 ns
-# after repair, so the pass reweights once, at 64%. Should it still abort,
-# make reruns this stage with PLACE_MODE=routability.
+# netlist the second of two reweights aborted, at 19% and at 30% overflow,
+# at 1 and at 10 threads, so the pass reweights once. That one reweight
+# comes late, at 25% overflow, where its buffers are kept on a nearly
+# settled placement: at 64% placement repair ended at -1.94 ns, at 25% at
+# -0.75 ns. Should it still abort, make reruns this stage with
+# PLACE_MODE=routability.
 set timing_drive {-timing_driven}
 if {[info exists ::env(PLACE_MODE)] && $::env(PLACE_MODE) eq "routability"} {
     set timing_drive {}
 }
 
-global_placement {*}$timing_drive -timing_driven_net_reweight_overflow {64} -routability_driven -density $place_density \
+global_placement {*}$timing_drive -timing_driven_net_reweight_overflow {25} -routability_driven -density $place_density \
     -pad_left 1 -pad_right 1
 
 # Buffers kept from the timing-driven repair join the supplies
