@@ -166,22 +166,24 @@ second reading of the plan done the same way. No requirement was eased.
      - Each FIFO half sees the other domain's reset only through a
        synchronizer, for assertion too. A lone reset empties the FIFO by
        stepping the read pointer one entry a cycle up to the synchronized
-       write pointer. Pointers are cleared only under both resets. When the
-       two resets overlap, both must stay low together for at least three
-       clk_bx cycles (75 ns), so that the read side still clears its
-       pointer when the cleared write pointer arrives.
+       write pointer. Pointers are cleared only by a four-phase handshake
+       that the write half starts while it sees both resets: the read half
+       clears its pointer on the synchronized request and acknowledges, and
+       both halves stay blocked until the handshake is at rest. Any overlap
+       of the two resets, or none, is then safe. Release 1.0 required an
+       overlap of 75 ns instead, which this scheme removed.
      - reset_core, reset_bx, reset_all (assertion and release swept over the
-       core edges of one word time), the random-state reset runs, and the
-       proof link_fifo_fresh. The proof holds for one reset (task single),
-       and for both resets repeated at their minimum lengths under the
-       overlap rule, with the clk_bx edges on the core edges or half a core
-       period after them (tasks sequenced_aligned and sequenced_offset). An
-       overlap one 4.2 ns step shorter fails (task sequenced_short). Without
-       the rule the proof finds a stale read (task repeated, ``make
-       formal-misses``). After a shorter overlap the read side leaves its
-       cleared state before the cleared write pointer has crossed, steps
-       past it and delivers words never written. That case stays open as a
-       listed miss.
+       core edges of one word time, then the overlap of the two resets
+       swept from a 4 ns gap to 78 ns in 2 ns steps, in both orders, at
+       three clk_bx phases, 126 pairs, which fails at 29 of them on the 1.0
+       FIFO), the random-state
+       reset runs, and the proof link_fifo_fresh without any overlap rule:
+       from any start for one reset (task single), for repeated resets at
+       their minimum lengths with the clk_bx edges on the core edges or half
+       a core period after them (tasks aligned and offset), and with
+       releases shorter than the synchronizers (task glitch). The same
+       stimulus finds a stale read in the 1.0 FIFO (task broken, which must
+       fail).
    * - DR-14
      - The shift-clock divider has no defined start, so the first scan_clk
        edge may clock group 1 instead of group 0. The tester then drops

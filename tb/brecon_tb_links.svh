@@ -20,6 +20,7 @@
   localparam int GROUP_MUST  = 0;
   localparam int GROUP_MAY   = 1;
   localparam int GROUP_NEVER = 2;
+  localparam int GROUP_LOST  = 3;
 
   localparam int FLAW_NONE       = 0;
   localparam int FLAW_NO_TRAILER = 1;

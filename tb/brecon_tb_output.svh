@@ -255,7 +255,7 @@
     best_cycle = 0;
     foreach (groups[group])
       if (groups[group].ts == ts && groups[group].emitted == 0 && groups[group].kind != GROUP_NEVER &&
-          groups[group].opened &&
+          groups[group].kind != GROUP_LOST && groups[group].opened &&
           (best < 0 || groups[group].first_header_cycle < best_cycle)) begin
         best       = group;
         best_cycle = groups[group].first_header_cycle;
@@ -370,13 +370,19 @@
       fail($sformatf("%s: a second event for this timestamp", where));
       return;
     end
+    if (group >= 0 && groups[group].kind == GROUP_LOST) begin
+      fail($sformatf("%s: hits sent before the last core reset", where));
+      return;
+    end
     if (group < 0)
       group = find_group(ts);
     if (group < 0) begin
       foreach (groups[other])
-        if (groups[other].ts == ts && groups[other].kind == GROUP_NEVER)
+        if (groups[other].ts == ts && (groups[other].kind == GROUP_NEVER || groups[other].kind == GROUP_LOST))
           group = other;
-      if (group >= 0)
+      if (group >= 0 && groups[group].kind == GROUP_LOST)
+        fail($sformatf("%s: its tiles sent this timestamp only before the last core reset", where));
+      else if (group >= 0)
         fail($sformatf("%s: an event for a late fragment", where));
       else
         fail($sformatf("%s: no tile sent this timestamp, or it was emitted before", where));

@@ -1229,6 +1229,8 @@
     wait (!spi_job);
     traffic_on = 1'b0;
     finish_traffic(0, 0, 0, 0, 0);
+    if (core && bx)
+      overlap_sweep();
   endtask
 
   // Lanes wait for a slot with the rest of their fragments in the FIFOs when
@@ -1270,6 +1272,135 @@
     else if (groups[held].out_mask != 8'h00 || groups[held].out_hits != 0 || groups[held].out_trunc != 8'hFF)
       fail($sformatf("the event cut in every stalled lane left with mask %h, truncated tiles %h and %0d hits",
                      groups[held].out_mask, groups[held].out_trunc, groups[held].out_hits));
+  endtask
+
+  // R18 for rst_core_n and rst_bx_n overlapping by every amount from a 4 ns
+  // gap, through exactly abutting, to 78 ns, in 2 ns steps, each reset held
+  // for its minimum. Every link carries the same words, so every FIFO holds
+  // the same headers and trailers of empty fragments, and the same pointers,
+  // when the resets hit. A FIFO that lets out a word not written
+  // since the resets gives every lane the same old fragment. A whole one
+  // leaves as the first event after the resets, ahead of the first event
+  // sent after them, and an open one holds the merge, so no frame starts.
+  localparam int OVERLAP_STEPS = 42;
+
+  // Delay of the first reset edge after a clk_bx edge in each pass. The
+  // reset that falls first alternates by step and pass, so every overlap is
+  // tried in both orders.
+  real overlap_phase [3] = '{1.3, 9.6, 17.9};
+
+  // Every event sent so far was emitted or is lost
+  function automatic void lose_groups();
+    foreach (groups[group])
+      if (groups[group].kind != GROUP_NEVER)
+        groups[group].kind = GROUP_LOST;
+  endfunction
+
+  task automatic overlapping_resets(input real overlap, input real phase, input bit core_first);
+    real second_fall;
+
+    do
+      @(posedge clk_bx);
+    while (!links_drained());
+    #(phase);
+    second_fall = RESET_NS - overlap;
+    fork
+      begin
+        #(core_first ? 0.0 : second_fall);
+        rst_core_n = 1'b0;
+        lose_groups();
+        #(RESET_NS);
+        rst_core_n = 1'b1;
+      end
+      begin
+        #(core_first ? second_fall : 0.0);
+        rst_bx_n = 1'b0;
+        #(RESET_NS);
+        rst_bx_n = 1'b1;
+      end
+    join
+  endtask
+
+  // Relock, two events of `hits` hits a tile in all, then two empty ones,
+  // the same on every link. They fill a frame block as they arrive.
+  task automatic overlap_traffic(input int hits, output int first);
+    int group;
+
+    for (int link = 0; link < 8; link++)
+      queue_idles(link, 5);
+    for (int index = 0; index < 4; index++) begin
+      group = new_group(next_ts(), GROUP_MUST);
+      groups[group].complete = 1'b1;
+      if (index == 0)
+        first = group;
+      for (int tile = 0; tile < 8; tile++)
+        void'(add_fragment(group, tile, index == 0 ? hits / 2 : (index == 1 ? hits - hits / 2 : 0)));
+    end
+  endtask
+
+  // The event header starts at byte 1 of the first frame
+  task automatic first_event_is(input int group, input string where);
+    logic [31:0] header;
+    longint      start;
+
+    start = core_cycle;
+    while (frame_fill < 3 && core_cycle - start < 1500)
+      @(posedge clk_core);
+    if (frame_fill < 3) begin
+      fail($sformatf("%s: no frame started within 1500 core cycles", where));
+      return;
+    end
+    header = {frame_words[0][7:0], frame_words[1], frame_words[2][15:8]};
+    if (header[31:29] != 3'b101 || header[11:0] != groups[group].ts)
+      fail($sformatf("%s: the first event header is %h, the first event sent after them has ts %0d",
+                     where, header, groups[group].ts));
+  endtask
+
+  task automatic overlap_sweep();
+    int    remaining;
+    int    longest;
+    int    first;
+    bit    core_first;
+    real   overlap;
+    string where;
+    string reset_names [2] = '{"rst_bx_n", "rst_core_n"};
+
+    // Align the word boundaries of all links during a reset of both domains
+    wait_links_drained();
+    @(posedge clk_bx);
+    #(LINK_DRIVE_NS + 0.5);
+    rst_core_n = 1'b0;
+    rst_bx_n   = 1'b0;
+    lose_groups();
+    longest = 0;
+    for (int link = 0; link < 8; link++) begin
+      remaining = link_current[link].nibbles - link_nibble[link];
+      if (remaining > longest)
+        longest = remaining;
+    end
+    for (int link = 0; link < 8; link++) begin
+      remaining = link_current[link].nibbles - link_nibble[link];
+      if (remaining < longest)
+        queue_word(link, IDLE_WORD, KIND_RAW, -1, longest - remaining);
+    end
+    #(RESET_NS);
+    rst_core_n = 1'b1;
+    rst_bx_n   = 1'b1;
+    overlap_traffic(3, first);
+
+    // 11 to 18 words on each link, so the pointers take every value
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int step = 0; step < OVERLAP_STEPS; step++) begin
+        overlap    = -4.0 + 2.0 * step;
+        core_first = (step + pass) % 2 == 0;
+        where      = $sformatf("resets overlapping by %0.1f ns, %s first, %0.1f ns after a clk_bx edge",
+                               overlap, reset_names[core_first], overlap_phase[pass]);
+        overlapping_resets(overlap, overlap_phase[pass], core_first);
+        overlap_traffic(3 + step % 8, first);
+        first_event_is(first, where);
+      end
+    end
+    finish_traffic(0, 0, 0, 0, 0);
   endtask
 
   // rst_spi_n alone, between frames as the specification allows, swept over
