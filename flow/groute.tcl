@@ -65,7 +65,7 @@ report_slack "global route after repair"
 set groute_setup [sta::worst_slack_cmd max]
 set groute_floor -0.2
 puts "gate: global route setup [sta::format_time $groute_setup 3] ns, floor $groute_floor ns"
-if {$groute_setup < $groute_floor} {
+if {[sta::format_time $groute_setup 3] < $groute_floor} {
     if {[info exists ::env(GROUTE_GATE)] && $::env(GROUTE_GATE) eq "report"} {
         puts "gate: setup not met, detailed routing goes on for measurement"
     } else {
