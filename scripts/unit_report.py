@@ -359,12 +359,14 @@ if {{"{mode}" eq "func"}} {{
     namespace eval ::so {{}}
     source {activity}
 }} else {{
-    read_sdc flow/sdc/shift.sdc
+    # Shift, or the launch and capture cycles of capture mode, which run at
+    # the same shift clocks with scan_en low
+    read_sdc flow/sdc/{mode}.sdc
     sta::update_generated_clks
     set_power_activity -global -activity 0.5 -duty 0.5 -clock [get_clocks shift_clk0]
 
     # Case analysis holds test_mode, scan_en and what they reach. The
-    # functional clocks and the resets stand still during shift.
+    # functional clocks and the resets stand still in test mode.
     set held_low  {{}}
     set held_high {{}}
     foreach pin [get_pins -of_objects [get_cells *]] {{
@@ -539,7 +541,7 @@ def main():
             views[view] = (cells, nets, die, attribute(cells, nets, owners))
 
         watts = {mode: power(mode, arguments.db, arguments.signoff, arguments.out, arguments.threads)
-                 for mode in ("func", "shift")}
+                 for mode in ("func", "shift", "capture")}
     except (OSError, ReportError, KeyError, ValueError) as error:
         print(f"UNIT REPORT FAIL: {error}")
         return 1
@@ -596,9 +598,9 @@ def main():
             unit_rows[unit][mode] = value
     lines += ["Power (mW) by group",
               table(["Mode"] + list(GROUPS) + ["total"], power_rows, "l" + "r" * (len(GROUPS) + 1)), ""]
-    rows = [[unit, f"{unit_rows[unit].get('func', 0) * 1e3:.2f}", f"{unit_rows[unit].get('shift', 0) * 1e3:.2f}"]
+    rows = [[unit] + [f"{unit_rows[unit].get(mode, 0) * 1e3:.2f}" for mode in watts]
             for unit in UNIT_ORDER if unit in unit_rows]
-    lines += ["Power (mW) by unit", table(["Unit", "func", "shift"], rows, "lrr"), ""]
+    lines += ["Power (mW) by unit", table(["Unit"] + list(watts), rows, "l" + "r" * len(watts)), ""]
 
     # Bond pads
     lines += ["Bond pads, centre in um from the die origin, in order along each edge",
