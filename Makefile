@@ -25,7 +25,7 @@ FLOW_SETUP := flow/setup.tcl flow/common.tcl flow/wire_rc.tcl
 
 .DELETE_ON_ERROR:
 .PRECIOUS: $(FLOW)/%/report.sha $(FLOW)/%/check.sha
-.PHONY: all ci ci-model ci-bench ci-flow reset-random synth floorplan scan pdn global place report check \
+.PHONY: all ci ci-model ci-bench ci-formal ci-flow reset-random synth floorplan scan pdn global place report check \
         early place-report place-check image record clean-flow FORCE
 
 all: place
@@ -158,7 +158,11 @@ ci-flow:
 	done; \
 	exit $$status
 
-ci: ci-model ci-bench reset-random ci-flow
+# The proofs, three at a time
+ci-formal:
+	$(MAKE) --no-print-directory -j 3 formal THREADS=4
+
+ci: ci-model ci-bench reset-random ci-formal ci-flow
 
 # ============================================================================
 #  Layout picture and run table

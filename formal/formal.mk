@@ -3,22 +3,35 @@
 # ============================================================================
 
 FORMAL  := build/formal
-PROOFS  := link_rx_window link_fifo_fresh put_port_enable put_round_robin regs_counter
+PROOFS  := link_rx_window link_fifo_fresh put_port_enable put_round_robin regs_counter clock_gates_open
 
-.PHONY: formal
+.PHONY: formal formal-free fifo-mutants
 
 formal: $(PROOFS:%=$(FORMAL)/%.done)
 
 # Each check task runs a broken design or stimulus and must fail
 $(FORMAL)/%.done: formal/%.sby $(wildcard formal/*.sv) $(RTL)
 	mkdir -p $(FORMAL)
-	cd formal && sby -f -j $(THREADS) --prefix ../$(FORMAL)/$* $*.sby $(FORMAL_TASKS_$*)
+	cd formal && sby -f -j $(THREADS) --prefix $(abspath $(FORMAL))/$* $*.sby $(FORMAL_TASKS_$*)
 	touch $@
 
 # The link FIFO proof holds for resets in any order and with any overlap,
-# at their minimum lengths: from any start for one reset (single) and for
-# repeated resets at any clock phase (repeated), from a cleared start at the
-# two clock phases (aligned, offset), and with releases shorter than the
-# synchronizers (glitch). Task broken runs the link FIFO of release 1.0 and
-# must fail.
-FORMAL_TASKS_link_fifo_fresh := single repeated aligned offset glitch broken
+# at their minimum lengths: from any start for one reset (single), from a
+# cleared start for repeated resets at the two clock phases (aligned,
+# offset), and with releases shorter than the synchronizers (glitch). Task broken runs the link FIFO of release 1.0 and
+# must fail. The cover tasks show words delivered with the checks armed
+# after the power-up reset alone (cover_single), and at both phases after
+# an overlap shorter than 75 ns, after resets with no overlap, and after
+# each reset alone (cover_aligned, cover_offset).
+FORMAL_TASKS_link_fifo_fresh := single aligned offset glitch broken cover_single cover_aligned cover_offset
+
+# Repeated resets from any start at any phase. pdr had not decided it after
+# 60 minutes, so it runs only on its own and is no pass.
+formal-free:
+	mkdir -p $(FORMAL)
+	cd formal && sby -f --prefix $(abspath $(FORMAL))/link_fifo_free link_fifo_fresh.sby repeated
+
+# Hand-written mutants of the link FIFO clear handshake against the proof,
+# four runs at a time
+fifo-mutants:
+	$(PYTHON) scripts/fifo_mutants.py --out $(abspath $(FORMAL))/mutants -j 4

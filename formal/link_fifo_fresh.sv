@@ -76,6 +76,43 @@ module link_fifo_fresh (
         .overflow_core   (flags[7])
     );
 
+`ifdef TWIN
+    // Second FIFO, a changed copy that must match the first at every port
+    logic [7:0]  twin_flags;
+    logic [31:0] twin_rd_data;
+
+    brecon_link_fifo_twin twin (
+        .wr_clk          (wr_clk),
+        .rd_clk          (rd_clk),
+        .rst_bx_n        (rst_bx_n),
+        .rst_core_n      (rst_core_n),
+        .test_mode       (1'b0),
+        .wr_reset_n      (twin_flags[0]),
+        .wr_ready        (twin_flags[1]),
+        .wr_en           (wr_en),
+        .wr_data         (wr_data),
+        .locked          (locked),
+        .malformed_pulse (malformed_pulse),
+        .lockloss_pulse  (lockloss_pulse),
+        .overflow_pulse  (overflow_pulse),
+        .rd_valid        (twin_flags[2]),
+        .rd_en           (rd_en),
+        .rd_data         (twin_rd_data),
+        .rd_in_reset     (twin_flags[3]),
+        .locked_core     (twin_flags[4]),
+        .malformed_core  (twin_flags[5]),
+        .lockloss_core   (twin_flags[6]),
+        .overflow_core   (twin_flags[7])
+    );
+
+    always_comb begin
+        assert (twin_flags == flags);
+        if (flags[2]) begin
+            assert (twin_rd_data == rd_data);
+        end
+    end
+`endif
+
     // Power-up: both resets low for twelve core edges clear both sides
     always_ff @($global_clock) begin
         wr_clk_last <= wr_clk;

@@ -12,7 +12,7 @@ protects them with RS(255,239) and sends them 16 bits wide at 60.12 MHz with a
 forwarded clock. The core runs at 120.24 MHz. It is one flat level, `brecon`,
 with top module `brecon_chip`, a 90-pad ring and ten SRAM macros.
 
-![Signed-off layout, run route-07](runs/route-07.png)
+![Signed-off layout of release 1.0, run route-07](runs/route-07.png)
 
 **Release 1.0 is commit e3a3868, signed off.** Its release run, route-07,
 ran the whole flow from an empty build folder in a clean checkout of that
@@ -23,26 +23,89 @@ and ended in
 
 with every project check passing. The same layout judged with the release
 bars (`signoff run signoff/brecon.toml --release`) ended in SIGNOFF PASS
-with 30 passed, its figures equal to `runs/signoff.csv`. The layout is a GDS with the kit's seal
-ring and the project's metal, Activ and GatPoly fill on the 5,293 x 1,500 um
-outline frozen at RTL freeze. Func setup at slow is +0.085 ns, hold +0.036
-ns at worst, and DRC, LVS and the electrical limits are clean. The record
-is runs/route-07.rst, and `signoff/pending` holds no row. Later commits
-change only documents and run records.
+with 30 passed. The layout is a GDS with the kit's seal ring and the
+project's metal, Activ and GatPoly fill on the 5,293 x 1,500 um outline
+frozen at RTL freeze. The record is runs/route-07.rst, and the targets
+table below gives its figures. Release 1.0 requires the board to hold
+rst_core_n and rst_bx_n low together for 75 ns once both are low.
 
-What stays open outside sign-off: rst_core_n and rst_bx_n that are both low
-for less than 75 ns can make a link FIFO deliver words that were never
-written. The specification (section 5.2) and the integration notes make a
-75 ns overlap a board rule, and `make formal-misses` runs the proof without
-that rule, which fails. Capture-mode power was not computed.
+**Release 1.1 is not yet signed off.** It removes that rule. The changes
+since 1.0 are these:
 
-RTL freeze is declared at commit 38849c0, the last change to `rtl/`. Later
-RTL changes need a reason from a report, a review or a failing test.
+* The link FIFO clears both pointers by a four-phase handshake that its
+  write half starts (specification, section 5.3), so the two resets may
+  fall and rise in any order and overlap by any amount or not at all. RTL
+  freeze was lifted for this change only (commit d790ff5).
+* The proof link_fifo_fresh holds without any overlap rule, and its task
+  broken fails on the 1.0 FIFO. The bench's reset_all run sweeps the
+  overlap from a 4 ns gap to 78 ns in 2 ns steps at three clk_bx phases,
+  which fails at 29 of 126 pairs on the 1.0 FIFO and passes on 1.1.
+* `make signoff`, with nothing on its command line, is the release
+  command. The flow stages run at a fixed 10 threads (flow/setup.tcl)
+  whatever THREADS says, it writes the sign-off figures to
+  runs/signoff.csv, and the GDS is written without time stamps.
+* Global placement reweights for timing once, since the second reweight
+  aborts inside the timer on the 1.1 netlist (runs/place-10.rst).
+* The unit report computes capture-mode power.
+
+The first release run of 1.1, route-08, met setup and hold after the clock
+tree (+0.087 ns func at slow) but ended global routing with 18 gcells over
+and -1.112 ns, and the router then stopped (runs/route-08.rst).
+Two trials of the next run, stopped before the end of global routing,
+placed the reweight before the placer's routability snapshot, at 40%
+overflow (placement repair -0.727 ns, tree and repair -0.358 ns, global
+route -1.163 ns before its repair), or gave the placer a density of 0.46
+(placement repair -0.611 ns, tree and repair -1.288 ns, and the first
+global route still had overflow after 43 extra iterations). Neither beat
+route-08, so flow/ still holds route-08's settings, and the 1.1 layout
+stays open with route-08's figures.
+
+What stays open for 1.1:
+
+* The release run. Global routing after repair must end without overflow
+  and within the gate's -0.2 ns, then detailed routing, the ECO, the GDS
+  and sign-off must pass. None of these has run on 1.1.
+* Capture-mode power on a final layout. `make unit-report` computes it, but
+  it has run only on route-08's placed database with placement parasitics.
+* The hand-off manifest of 1.1 and a byte-for-byte comparison of a rebuilt
+  GDS, which need the final layout.
+* The proof task repeated of link_fifo_fresh (any start, any phase) was not
+  decided by pdr in 60 minutes. It runs alone as `make formal-free` and is
+  no pass. The tasks single, aligned, offset and glitch cover the same
+  resets from a known start at the two phases and from any start for one
+  reset.
+* Mutant 16 of sign-off's draw (a link FIFO word gate's scan enable stuck
+  low) still survives sign-off's mutant check, which runs only the bench,
+  and the bench may not reach inside the design. The proof
+  clock_gates_open kills it: with test_mode and scan_en high every one of
+  the 104 clock gates has its scan enable high and passes every clock
+  edge, and its tasks stuck and word_gate fail on that mutation. Mutant
+  102 (the core reset's term of the write half's both-resets view
+  inverted) survives and is not decided: formal/clear_request_twin.sby
+  shows it changes rd_in_reset for one core cycle after a power-up reset,
+  and its tasks control and data, which would show the ports unchanged,
+  did not finish in 20 minutes.
+* `make fifo-mutants` runs 13 hand-written mutants of the clear handshake
+  against the proof and a twin comparison. 8 are caught or proved
+  equivalent, and 5 survive or stay undecided, so it exits 1. Among the
+  survivors, clearing the write pointer from the request's first cycle
+  changes nothing in the proof's model, whose flops are ideal: the extra
+  cycle is margin for a synchronizer that resolves late, which no proof
+  here models.
+* The reset_all sweep checks the outputs only. On the 1.0 FIFO, 7 of the 36
+  reset pairs that let a stale word out gave only an old trailer, which the
+  lane drops by design, so the sweep flagged 29.
+
+RTL freeze is declared at commit 38849c0 for release 1.0. It was lifted
+only for the link FIFO's reset scheme, whose reason is the proof that
+failed without the overlap rule, and rtl/ has not changed since commit
+d790ff5.
 
 ## Targets and results
 
 The table below holds each target of the specification against the figure
-measured in the release run or the run named.
+measured in release 1.0's run, route-07, or the run named. Release 1.1 has
+no figures of its own beyond those of route-08 and its trials above.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -86,7 +149,8 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs `signoff run signoff/brecon.toml --only lock,design,bench,mutants,coverage`,
-the model tests, the reset runs from random flop states, and the flow from synthesis through global placement with
+the model tests, the reset runs from random flop states, `make formal` with
+three proofs at a time, and the flow from synthesis through global placement with
 the timing, floorplan and scan checks and `signoff run --early` on the placed
 database. `make model` runs the Murphi models of the slot protocol (outside
 CI). Build results go to `build/`, which may be a link to a cache folder.
@@ -103,10 +167,19 @@ of its inputs changes.
 | `make gds` | final database, stream, seal ring, metal, Activ and GatPoly fill |
 | `make signoff` | everything above from a clean checkout, `signoff run`, then the project's checks |
 
-`make signoff` takes several hours, most of it in detailed routing and the
-DRC deck. The first extra-rule part of the deck runs flat on one thread and
-takes about 90 CPU minutes, 74 of them in one rule (Act.c) whose checks
-grow with the length of the rows' Activ tap strips. Each project check also runs alone as `make check-NAME`, with NAME
+`make signoff` takes several hours, most of it in global and detailed
+routing and the DRC deck, so a release run must be planned. Its stages took
+these wall times on route-08 (15 cores, flow at 10 threads): synthesis to
+the grid 2 minutes, global placement 7, placement repair 1, clock trees and
+their repair 9, and global routing with its repair 51 before the run
+stopped. Detailed routing took about an hour and the ECO about half an hour
+in earlier runs of the 1.0 layout, whose records give no exact times. The
+DRC deck with every rule took 6,360 s in route-07 and 13,874 s when the 1.0
+layout was rebuilt on a second machine of the same kind, so between 1.8
+and 3.9 hours. Its first extra-rule part runs flat on one thread, most of
+it in one rule (Act.c) whose checks grow with the length of the rows' Activ
+tap strips. The whole of `make signoff` has not been timed end to end on
+one machine. Each project check also runs alone as `make check-NAME`, with NAME
 one of clock_skew, hold_area, chains, tm2_spacing, floorplan, scan_shift,
 reset_x, scan_enable, ir_drop and out_link (the last reads the sign-off
 run's timing tables). `make reset-random` repeats the reset runs from
@@ -116,10 +189,14 @@ registers of different shift groups in shift and capture.
 
 `make formal` runs the proofs beside the testbench in `formal/`, each with a
 check task on a broken design or stimulus that must fail. The link FIFO
-proof holds for resets repeated at their minimum lengths when every overlap
-of rst_core_n and rst_bx_n lasts 75 ns, the rule of the specification's
-section 5.2. `make formal-misses` runs the one task that fails, the same
-resets without that rule, which the design does not handle.
+proof holds for every order and overlap of rst_core_n and rst_bx_n at their
+minimum lengths, its cover tasks reach a delivered word after each kind of
+reset, and its task broken runs the same resets on the link FIFO of release
+1.0, which must fail. clock_gates_open shows every clock gate open in shift.
+Its longest tasks took 12 minutes (link_fifo_fresh single) and 9 minutes
+(put_port_enable) when run beside the flow, and every other task under 3.
+`make formal-free` and `make fifo-mutants` run the undecided task and the
+hand-written mutants, outside CI.
 `make scan-defs` traces the scan chains through the final database, and
 `make unit-report` tables cells, area and power by unit (runs/units-03.rst for route-07).
 
