@@ -69,7 +69,28 @@ settled, so they were never spread for routing. In route-07 the first of
 two reweights came before the routability passes. The trials of the next
 run place the reweight before the snapshot, or give the placer more room.
 
-5. Not run
+5. Trials after route-08
+========================
+
+Two trials ran the flow from global placement to global routing in copies
+of the project at 7 threads each, on route-08's grid database, and were
+stopped before their global routing ended.
+
+===========================================  ==================  ============  =====================
+Trial                                        Placement repair    Tree, repair  Global route
+===========================================  ==================  ============  =====================
+reweight at 40%, routability snapshot at     -0.727, -0.3        -0.358        -1.163 before repair
+35% and check at 20%, so before the passes
+place_density 0.46, reweight at 25%          -0.611, -11.2       -1.288        overflow after 43
+                                                                               extra iterations
+===========================================  ==================  ============  =====================
+
+With the reweight ahead of the routability passes the first global route
+converged in fewer iterations than route-08's, but setup was 0.28 ns worse
+before the repair, and the lower density cost 1.4 ns after the tree.
+Neither was taken.
+
+6. Not run
 ==========
 
 Detailed routing, the ECO, the GDS and sign-off were not reached.
