@@ -65,6 +65,11 @@ What stays open for 1.1:
 * The release run. Global routing after repair must end without overflow
   and within the gate's -0.2 ns, then detailed routing, the ECO, the GDS
   and sign-off must pass. None of these has run on 1.1.
+* Floorplan utilization. The 56 flops of the clear handshake take the
+  scan netlist to 46.09% of the core against the specification's 46% at
+  the outline frozen for 1.0, so the floorplan check fails and is listed
+  in `signoff/pending` with that figure. No attempt to win the area back
+  has been made yet.
 * Capture-mode power on a final layout. `make unit-report` computes it, but
   it has run only on route-08's placed database with placement parasitics.
 * The hand-off manifest of 1.1 and a byte-for-byte comparison of a rebuilt
