@@ -91,12 +91,15 @@ What stays open for 1.1:
   and its tasks control and data, which would show the ports unchanged,
   did not finish in 20 minutes.
 * `make fifo-mutants` runs 13 hand-written mutants of the clear handshake
-  against the proof and a twin comparison. 8 are caught or proved
-  equivalent, and 5 survive or stay undecided, so it exits 1. Among the
-  survivors, clearing the write pointer from the request's first cycle
-  changes nothing in the proof's model, whose flops are ideal: the extra
-  cycle is margin for a synchronizer that resolves late, which no proof
-  here models.
+  against the proof and a twin comparison of every output. 9 are caught or
+  shown equivalent from a cleared start, and 4 stay listed, so it exits 1.
+  Two survive: rd_in_reset falls one core cycle early at the end of a
+  clear (read_open_on_ack), and wr_ready returns a little earlier after a
+  clear (pending_without_ack). The specification gives no cycle count for
+  either, so no check was added. Two are undecided after 1,800 s
+  (clear_on_request, pending_without_held). The proof's flops are ideal,
+  so a change that only removes margin against a synchronizer that
+  resolves late cannot show there.
 * The reset_all sweep checks the outputs only. On the 1.0 FIFO, 7 of the 36
   reset pairs that let a stale word out gave only an old trailer, which the
   lane drops by design, so the sweep flagged 29.
