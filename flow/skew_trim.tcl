@@ -108,6 +108,193 @@ foreach clock $clocks {
         $mode $clock [llength $arrivals] [dict get $skew_before $clock] $low [lindex $arrivals end] $outside]
 }
 
+set global_route_open 0
+
+# ============================================================================
+#  Branch alignment at the clock muxes
+# ============================================================================
+
+# Each clock mux of the clock control starts a branch: the four core muxes
+# a lane's part of the core domain, and in shift mode the core, link FIFO
+# and register-file muxes of one shift group. The tree builder balances the
+# branches on estimated wires, but the routed nets below the muxes differ:
+# on route-10 the lane 3 mux drove a core clock net routed at 1,702 um for
+# 827 um of bounding box, and the four lanes' register arrivals had means of
+# 4.54, 4.77, 4.65 and 5.07 ns, each lane 0.35 to 0.53 ns wide, so that the
+# domain spread over 1.09 ns and no leaf change could close it. A branch
+# whose latest register ends early is delayed here as a whole, in front of
+# the mux input that the mode selects (A0 carries the functional clock, A1
+# the shift clock), until its latest register ends within the tolerance of
+# the group's latest. The other input, and so the other mode, keeps its
+# timing. The leaves are trimmed after this, against the aligned spread.
+set branch_tolerance 0.04
+set branch_max_cells 10
+set branch_delays    {sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+
+proc branch_sinks {mux clock_pins} {
+    set sinks {}
+    set seen [dict create]
+    set frontier [get_pins -of_objects [get_cells $mux] -filter "direction == output"]
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach out $frontier {
+            foreach load [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
+                set name [get_full_name $load]
+                if {[dict exists $seen $name]} {
+                    continue
+                }
+                dict set seen $name 1
+                if {[dict exists $clock_pins $name]} {
+                    lappend sinks $load
+                    continue
+                }
+                set cell [get_cells -of_objects $load]
+                if {[regexp {^sg13g2_(buf|dlygate|inv|slgcp|lgcp|mux2)} [get_property $cell ref_name]]} {
+                    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+                        lappend next $pin
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $sinks
+}
+
+proc branch_late {pins} {
+    set late -1e9
+    foreach pin $pins {
+        set late [expr {max($late, [get_property $pin arrival_max_rise])}]
+    }
+    return $late
+}
+
+if {$mode eq "func"} {
+    set branch_pin A0
+    set branch_groups {clk_core {core_0 core_1 core_2 core_3}}
+} else {
+    set branch_pin A1
+    set branch_groups {
+        shift_clk0 {core_0 bx_0}
+        shift_clk1 {core_1 bx_1}
+        shift_clk2 {core_2 bx_2}
+        shift_clk3 {core_3 bx_3 spi}
+    }
+}
+
+set branch_inserted 0
+set branch_changed {}
+foreach {clock muxes} $branch_groups {
+    set clock_pins [dict create]
+    foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+        if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            dict set clock_pins [get_full_name $pin] 1
+        }
+    }
+    set branch_regs [dict create]
+    set group_late -1e9
+    foreach mux $muxes {
+        set cell u_core.u_clkctl.u_mux_${mux}.u_mux
+        if {[llength [get_cells -quiet $cell]] != 1} {
+            error "trim: clock mux $cell not found"
+        }
+        set sinks [branch_sinks $cell $clock_pins]
+        if {[llength $sinks] == 0} {
+            error "trim: clock mux $cell reaches no $clock register"
+        }
+        dict set branch_regs $mux $sinks
+        set group_late [expr {max($group_late, [branch_late $sinks])}]
+    }
+    set group_early 1e9
+    dict for {mux sinks} $branch_regs {
+        set group_early [expr {min($group_early, [lindex [sink_range $sinks] 0])}]
+    }
+    # A group that already fits the leaves' window keeps its branches
+    if {$group_late - $group_early <= $trim_window} {
+        puts [format "trim branch: %s %s spread %.3f ns fits the window, branches kept" \
+            $mode $clock [expr {$group_late - $group_early}]]
+        continue
+    }
+    foreach mux $muxes {
+        set cell u_core.u_clkctl.u_mux_${mux}.u_mux
+        set sinks [dict get $branch_regs $mux]
+        lassign [sink_range $sinks] early late slew
+        puts [format "trim branch: %s %s %s %d registers, %.3f to %.3f ns, group latest %.3f ns" \
+            $mode $clock $mux [llength $sinks] $early $late $group_late]
+        # The delay cell takes the mux pin's place on the routed net, where
+        # the extraction has no node for it, so it sees the driver's arrival
+        # and slew. That holds only where the wire to the pin is short.
+        set mux_pin [get_pins $cell/$branch_pin]
+        set driver [get_pins -of_objects [get_nets -of_objects $mux_pin] -filter "direction == output"]
+        set wire_delay [expr {[get_property $mux_pin arrival_max_rise] - [get_property $driver arrival_max_rise]}]
+        if {$group_late - $late > $branch_tolerance && $wire_delay > 0.02} {
+            error [format "trim: %s/%s is %.3f ns of wire from its driver, too far for a delay cell timed without it" \
+                $cell $branch_pin $wire_delay]
+        }
+        set count 0
+        while {$group_late - $late > $branch_tolerance && $count < $branch_max_cells} {
+            if {!$global_route_open} {
+                global_route -start_incremental
+                set global_route_open 1
+            }
+            set inst [sta::sta_to_db_inst [get_cells $cell]]
+            lassign [$inst getLocation] x y
+            set name clock_branch_${mode}_${mux}_${count}_
+            insert_buffer -buffer_cell [lindex $branch_delays 0] \
+                -load_pins [get_pins $cell/$branch_pin] \
+                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name $name -net_name clock_branch_net_${mode}_${mux}_${count}_
+            set delay_cell [get_cells ${name}*]
+            if {[llength $delay_cell] != 1} {
+                error "trim: no single branch delay cell named ${name}*"
+            }
+            # The cell whose latest register comes nearest the group's
+            # latest, from either side, is kept
+            set best_master ""
+            set best_error 1e9
+            foreach candidate $branch_delays {
+                replace_cell $delay_cell $candidate
+                set error [expr {abs($group_late - [branch_late $sinks])}]
+                if {$error < $best_error} {
+                    set best_master $candidate
+                    set best_error $error
+                }
+            }
+            replace_cell $delay_cell $best_master
+            lappend branch_changed [sta::sta_to_db_inst $delay_cell]
+            incr branch_inserted
+            incr count
+            set previous $late
+            set late [branch_late $sinks]
+            puts [format "trim branch: %s %s %-14s in front of %s, latest %.3f -> %.3f ns" \
+                $mode $mux $best_master $branch_pin $previous $late]
+            if {$late <= $previous} {
+                error "trim: branch delay on $cell did not delay its registers"
+            }
+        }
+        if {$group_late - $late > $branch_tolerance} {
+            error "trim: branch $cell ends [format %.3f [expr {$group_late - $late}]] ns early after $branch_max_cells cells"
+        }
+    }
+}
+puts [format "trim branch: %s %d delay cells at the clock muxes" $mode $branch_inserted]
+
+# The leaves' windows follow the aligned arrivals
+foreach clock $clocks {
+    set arrivals [clock_arrivals $leaves $clock]
+    set low [expr {[lindex $arrivals end] - $trim_window}]
+    dict set window_low $clock $low
+    dict set window_high $clock [lindex $arrivals end]
+    set outside 0
+    foreach arrival $arrivals {
+        if {$arrival < $low} {
+            incr outside
+        }
+    }
+    puts [format "trim: %s %s after branch alignment, skew %.3f ns, window %.3f to %.3f ns, %d outside" \
+        $mode $clock [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] $low [lindex $arrivals end] $outside]
+}
+
 # ============================================================================
 #  Resizing and delay buffers
 # ============================================================================
@@ -149,8 +336,7 @@ proc try_masters {clock cell pins masters current} {
 }
 
 set delay_masters {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1}
-set global_route_open 0
-set changed_insts {}
+set changed_insts $branch_changed
 set resized 0
 set inserted 0
 set trim_index 0
