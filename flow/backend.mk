@@ -74,8 +74,7 @@ $(FLOW)/route/brecon.odb: $(FLOW)/route/inputs.sha
 # estimates until they are routed, so a second round repairs func on the
 # first round's extraction. Each mode and corner is reported at the end.
 ECO_STEPS  := func_slow func_fast shift_slow shift_fast capture_slow capture_fast
-ECO_ROUND2 := func_slow func_fast
-ECO_TCL    := flow/skew_trim.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_report.tcl flow/extract.tcl
+ECO_TCL    := scripts/clock_detours.py flow/skew_trim.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_report.tcl flow/extract.tcl
 
 $(FLOW)/eco/inputs.sha: $(FLOW)/route/brecon.odb FORCE
 	@$(STAMP) $@ $(BACKEND_TCL) $(ECO_TCL) $(SDC) $(FLOW)/route/brecon.odb
@@ -92,21 +91,33 @@ define eco_round
 	grep -E 'DRT-0199' $(FLOW)/eco/$(1)_route.log | tail -2
 endef
 
-# Later rounds repair func on the previous round's extraction, because the
-# nets that a round changes are timed without wires until they are routed.
-# ECO_ROUNDS sets the number of rounds, and 1 stops after the first.
+# Later rounds trim the tree again and repair every mode on the previous
+# round's extraction, because the nets that a round changes are timed
+# without wires until they are routed: on route-11 the first round's delay
+# cells at the lane 0 clock mux came out 0.12 ns later once routed than the
+# trim had timed them. ECO_ROUNDS sets the number of rounds, and 1 stops
+# after the first.
 ECO_ROUNDS ?= 2
 ECO_LAST   := round$(ECO_ROUNDS)
 
 define eco_later
-	$(call eco_round,round$(1),eco/round$(2).odb,$(ECO_ROUND2),eco/round$(2).spef,round$(1))
+	$(ODB_PY) scripts/clock_detours.py $(FLOW)/eco/round$(2).odb $(FLOW)/eco/detours$(1).txt
+	TRIM_MODE=func TRIM_INPUT=eco/round$(2).odb TRIM_SPEF=eco/round$(2).spef \
+	  TRIM_OUTPUT=eco/trim$(1)_func.odb TRIM_DETOURS=$(FLOW)/eco/detours$(1).txt \
+	  $(BACKEND) -log $(FLOW)/eco/trim$(1)_func.log flow/skew_trim.tcl > /dev/null
+	TRIM_MODE=shift TRIM_INPUT=eco/trim$(1)_func.odb TRIM_SPEF=eco/round$(2).spef \
+	  TRIM_OUTPUT=eco/trim$(1).odb \
+	  $(BACKEND) -log $(FLOW)/eco/trim$(1)_shift.log flow/skew_trim.tcl > /dev/null
+	grep -hE '^trim: [a-z]' $(FLOW)/eco/trim$(1)_func.log $(FLOW)/eco/trim$(1)_shift.log
+	$(call eco_round,round$(1),eco/trim$(1).odb,$(ECO_STEPS),eco/round$(2).spef,round$(1))
 
 endef
 
 # The routed tree's leaf buffers are trimmed against its skew first, and
 # their nets are routed with the first round's.
 $(FLOW)/eco/brecon.odb: $(FLOW)/eco/inputs.sha
-	TRIM_MODE=func TRIM_OUTPUT=eco/trim_func.odb \
+	$(ODB_PY) scripts/clock_detours.py $(FLOW)/route/brecon.odb $(FLOW)/eco/detours.txt
+	TRIM_MODE=func TRIM_OUTPUT=eco/trim_func.odb TRIM_DETOURS=$(FLOW)/eco/detours.txt \
 	  $(BACKEND) -log $(FLOW)/eco/trim_func.log flow/skew_trim.tcl > /dev/null
 	TRIM_MODE=shift TRIM_INPUT=eco/trim_func.odb TRIM_OUTPUT=eco/trim.odb \
 	  $(BACKEND) -log $(FLOW)/eco/trim_shift.log flow/skew_trim.tcl > /dev/null

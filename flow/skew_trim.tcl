@@ -20,6 +20,9 @@ set input  [expr {[info exists ::env(TRIM_INPUT)] ? $::env(TRIM_INPUT) : "route/
 set spef   [expr {[info exists ::env(TRIM_SPEF)] ? $::env(TRIM_SPEF) : "route/brecon.spef"}]
 set output [expr {[info exists ::env(TRIM_OUTPUT)] ? $::env(TRIM_OUTPUT) : "eco/trim.odb"}]
 
+# Cells and nets take the output's name, so that each round's are new
+set tag [file rootname [file tail $output]]
+
 read_corner_views {slow}
 read_db $build_dir/$input
 read_mode_sdc $mode
@@ -73,8 +76,18 @@ proc sink_range {pins} {
 }
 
 # Late registers sit behind the slowest branches, which no leaf change
-# speeds up, so each clock's window ends at its latest arrival and early
-# leaves are delayed into it.
+# speeds up, so each clock's window ends near its latest arrival and early
+# leaves are delayed into it. The window ends at the arrival that all but
+# the latest 0.5% of the registers meet: a thin late tail comes from single
+# leaf nets (route-11's first round routed 12 registers of one lane 0.2 ns
+# later than the rest of it), and their leaves are enlarged into the
+# window instead of the whole domain being delayed to them.
+set trim_late_share 0.005
+
+proc robust_late {sorted} {
+    return [lindex $sorted [expr {int(floor((1.0 - $::trim_late_share) * ([llength $sorted] - 1)))}]]
+}
+
 proc clock_arrivals {leaves clock} {
     set arrivals {}
     dict for {leaf pins} $leaves {
@@ -95,17 +108,18 @@ set skew_before [dict create]
 foreach clock $clocks {
     set arrivals [clock_arrivals $leaves $clock]
     dict set skew_before $clock [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
-    set low [expr {[lindex $arrivals end] - $trim_window}]
+    set high [robust_late $arrivals]
+    set low [expr {$high - $trim_window}]
     dict set window_low $clock $low
-    dict set window_high $clock [lindex $arrivals end]
+    dict set window_high $clock $high
     set outside 0
     foreach arrival $arrivals {
-        if {$arrival < $low} {
+        if {$arrival < $low || $arrival > $high} {
             incr outside
         }
     }
     puts [format "trim: %s %s %d register clock pins, skew %.3f ns, window %.3f to %.3f ns, %d outside" \
-        $mode $clock [llength $arrivals] [dict get $skew_before $clock] $low [lindex $arrivals end] $outside]
+        $mode $clock [llength $arrivals] [dict get $skew_before $clock] $low $high $outside]
 }
 
 set global_route_open 0
@@ -162,11 +176,11 @@ proc branch_sinks {mux clock_pins} {
 }
 
 proc branch_late {pins} {
-    set late -1e9
+    set arrivals {}
     foreach pin $pins {
-        set late [expr {max($late, [get_property $pin arrival_max_rise])}]
+        lappend arrivals [get_property $pin arrival_max_rise]
     }
-    return $late
+    return [robust_late [lsort -real $arrivals]]
 }
 
 if {$mode eq "func"} {
@@ -239,11 +253,11 @@ foreach {clock muxes} $branch_groups {
             }
             set inst [sta::sta_to_db_inst [get_cells $cell]]
             lassign [$inst getLocation] x y
-            set name clock_branch_${mode}_${mux}_${count}_
+            set name clock_branch_${tag}_${mux}_${count}_
             insert_buffer -buffer_cell [lindex $branch_delays 0] \
                 -load_pins [get_pins $cell/$branch_pin] \
                 -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-                -buffer_name $name -net_name clock_branch_net_${mode}_${mux}_${count}_
+                -buffer_name $name -net_name clock_branch_net_${tag}_${mux}_${count}_
             set delay_cell [get_cells ${name}*]
             if {[llength $delay_cell] != 1} {
                 error "trim: no single branch delay cell named ${name}*"
@@ -282,17 +296,18 @@ puts [format "trim branch: %s %d delay cells at the clock muxes" $mode $branch_i
 # The leaves' windows follow the aligned arrivals
 foreach clock $clocks {
     set arrivals [clock_arrivals $leaves $clock]
-    set low [expr {[lindex $arrivals end] - $trim_window}]
+    set high [robust_late $arrivals]
+    set low [expr {$high - $trim_window}]
     dict set window_low $clock $low
-    dict set window_high $clock [lindex $arrivals end]
+    dict set window_high $clock $high
     set outside 0
     foreach arrival $arrivals {
-        if {$arrival < $low} {
+        if {$arrival < $low || $arrival > $high} {
             incr outside
         }
     }
     puts [format "trim: %s %s after branch alignment, skew %.3f ns, window %.3f to %.3f ns, %d outside" \
-        $mode $clock [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] $low [lindex $arrivals end] $outside]
+        $mode $clock [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] $low $high $outside]
 }
 
 # ============================================================================
@@ -379,11 +394,11 @@ dict for {leaf pins} $leaves {
     # Delay cell in front of the leaf buffer
     set input [get_pins -of_objects $cell -filter "direction == input"]
     lassign [$inst getLocation] x y
-    set name clock_trim_${mode}_${trim_index}_
+    set name clock_${tag}_${trim_index}_
     incr trim_index
     insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $input \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name $name -net_name clock_trim_net_${mode}_${trim_index}_
+        -buffer_name $name -net_name clock_${tag}_net_${trim_index}_
     set delay_cell [get_cells ${name}*]
     if {[llength $delay_cell] != 1} {
         error "trim: no single delay cell named ${name}*"
@@ -393,6 +408,64 @@ dict for {leaf pins} $leaves {
     incr inserted
     puts [format "trim: %-48s %-14s in front, outside %.3f -> %.3f ns" $leaf $delay_master $best_error $delay_error]
 }
+
+# ============================================================================
+#  Clock nets with detours
+# ============================================================================
+
+# Global routing took some clock nets far round their pins' box (on
+# route-10 the lane 3 mux output at 1,702 um for a box of 827 um, and a
+# leaf net of lane 3 at 1,846 um for 950 um), and every register below
+# such a net is late by its detour. The nets that scripts/clock_detours.py
+# lists are routed again here, with the trim's own changes: each loses its
+# wire, and one of its pins is taken off and put back, which has the
+# incremental global route give it new guides. The trim above timed them
+# with their old wires, so the next round's trim sees the result.
+set detour_nets {}
+if {[info exists ::env(TRIM_DETOURS)] && $mode eq "func"} {
+    set detour_file $::env(TRIM_DETOURS)
+    if {![file exists $detour_file]} {
+        error "trim: detour list $detour_file is missing"
+    }
+    set handle [open $detour_file]
+    foreach line [split [read $handle] "\n"] {
+        if {[llength $line] == 0} {
+            continue
+        }
+        set name [lindex [split $line " "] 0]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "trim: detour net $name not in the database"
+        }
+        lappend detour_nets $net
+    }
+    close $handle
+}
+if {[llength $detour_nets] > 0} {
+    if {!$global_route_open} {
+        global_route -start_incremental
+        set global_route_open 1
+    }
+    foreach net $detour_nets {
+        set load ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                set load $iterm
+                break
+            }
+        }
+        if {$load eq ""} {
+            error "trim: detour net [$net getName] has no load"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $load disconnect
+        $load connect $net
+        puts [format "trim detour: %s routed again" [$net getName]]
+    }
+}
+puts [format "trim: %s %d clock nets with detours routed again" $mode [llength $detour_nets]]
 
 # ============================================================================
 #  Legalization and nets to reroute
@@ -429,17 +502,24 @@ if {$global_route_open} {
 }
 
 set outside {}
+set late_outside {}
 dict for {leaf pins} $leaves {
     set low [dict get $window_low [dict get $leaf_clock $leaf]]
+    set high [dict get $window_high [dict get $leaf_clock $leaf]]
     foreach pin $pins {
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival < $low} {
             lappend outside [list $arrival [get_full_name $pin] $leaf]
+        } elseif {$arrival > $high} {
+            lappend late_outside [list $arrival [get_full_name $pin] $leaf]
         }
     }
 }
 foreach entry [lrange [lsort -real -index 0 $outside] 0 19] {
     puts [format "trim early: %.3f %s from %s" {*}$entry]
+}
+foreach entry [lrange [lsort -real -decreasing -index 0 $late_outside] 0 19] {
+    puts [format "trim late: %.3f %s from %s" {*}$entry]
 }
 puts [format "trim: %s %d leaf buffers resized, %d delay cells" $mode $resized $inserted]
 foreach clock $clocks {
