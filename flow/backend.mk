@@ -103,7 +103,7 @@ ECO_LAST   := round$(ECO_ROUNDS)
 define eco_later
 	$(ODB_PY) scripts/clock_detours.py $(FLOW)/eco/round$(2).odb $(FLOW)/eco/detours$(1).txt
 	TRIM_MODE=func TRIM_INPUT=eco/round$(2).odb TRIM_SPEF=eco/round$(2).spef \
-	  TRIM_OUTPUT=eco/trim$(1)_func.odb TRIM_DETOURS=$(FLOW)/eco/detours$(1).txt \
+	  TRIM_OUTPUT=eco/trim$(1)_func.odb \
 	  $(BACKEND) -log $(FLOW)/eco/trim$(1)_func.log flow/skew_trim.tcl > /dev/null
 	TRIM_MODE=shift TRIM_INPUT=eco/trim$(1)_func.odb TRIM_SPEF=eco/round$(2).spef \
 	  TRIM_OUTPUT=eco/trim$(1).odb \
@@ -117,7 +117,7 @@ endef
 # their nets are routed with the first round's.
 $(FLOW)/eco/brecon.odb: $(FLOW)/eco/inputs.sha
 	$(ODB_PY) scripts/clock_detours.py $(FLOW)/route/brecon.odb $(FLOW)/eco/detours.txt
-	TRIM_MODE=func TRIM_OUTPUT=eco/trim_func.odb TRIM_DETOURS=$(FLOW)/eco/detours.txt \
+	TRIM_MODE=func TRIM_OUTPUT=eco/trim_func.odb \
 	  $(BACKEND) -log $(FLOW)/eco/trim_func.log flow/skew_trim.tcl > /dev/null
 	TRIM_MODE=shift TRIM_INPUT=eco/trim_func.odb TRIM_OUTPUT=eco/trim.odb \
 	  $(BACKEND) -log $(FLOW)/eco/trim_shift.log flow/skew_trim.tcl > /dev/null

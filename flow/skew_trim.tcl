@@ -351,6 +351,90 @@ proc try_masters {clock cell pins masters current} {
 }
 
 set delay_masters {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1}
+
+# A late leaf that no size pulls in may sit below one of the tree's delay
+# cells that serves only a few registers: on route-12's first round two
+# registers of the slot array ended 0.2 ns after the rest of the domain
+# behind a delay cell in front of their clock gate. Such a cell, found by
+# walking up through buffers and clock gates, may take a buffer instead.
+set fast_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+set late_cone_limit 64
+set all_clock_pins [dict create]
+foreach clock $clocks {
+    foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+        dict set all_clock_pins [get_full_name $pin] 1
+    }
+}
+
+# The delay cell may also go altogether: its loads move to its input net,
+# and it is removed if that serves the cone better than its best buffer.
+proc try_bypass {clock cell pins best_error} {
+    set inst [sta::sta_to_db_inst $cell]
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in_net
+    }
+    lassign [sink_range $pins] early late slew
+    set error [window_error $clock $early $late]
+    if {[info exists ::env(TRIM_VERBOSE)]} {
+        puts [format "trim try: %s bypassed early %.3f late %.3f slew %.3f outside %.3f" \
+            [get_full_name $cell] $early $late $slew $error]
+    }
+    if {$slew <= $::trim_max_slew && $error < $best_error - 0.005} {
+        set load_insts {}
+        foreach iterm $loads {
+            lappend load_insts [$iterm getInst]
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+        return [list 1 $error $load_insts]
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $out_net
+    }
+    return [list 0 $best_error {}]
+}
+
+proc late_delay_cell {leaf} {
+    set cell $leaf
+    for {set hop 0} {$hop < 4} {incr hop} {
+        set inputs [get_pins -of_objects $cell -filter "direction == input"]
+        set clock_input ""
+        foreach pin $inputs {
+            if {[get_property $pin lib_pin_name] in {A CLK}} {
+                set clock_input $pin
+            }
+        }
+        if {$clock_input eq ""} {
+            return ""
+        }
+        set driver [get_pins -of_objects [get_nets -of_objects $clock_input] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[string match sg13g2_dlygate* $master]} {
+            if {[llength [branch_sinks [get_full_name $cell] $::all_clock_pins]] <= $::late_cone_limit} {
+                return $cell
+            }
+            return ""
+        }
+        if {![regexp {^sg13g2_(buf|slgcp|lgcp)} $master]} {
+            return ""
+        }
+    }
+    return ""
+}
 set changed_insts $branch_changed
 set resized 0
 set inserted 0
@@ -387,6 +471,29 @@ dict for {leaf pins} $leaves {
         incr resized
         puts [format "trim: %-48s %-14s -> %-14s outside %.3f -> %.3f ns" $leaf $master $best_master $error $best_error]
     }
+    if {$best_error >= 0.01 && $early >= $low} {
+        set up_cell [late_delay_cell $cell]
+        if {$up_cell ne ""} {
+            set up_master [get_property $up_cell ref_name]
+            set up_name [get_full_name $up_cell]
+            set cone [branch_sinks [get_full_name $up_cell] $all_clock_pins]
+            lassign [try_masters $clock $up_cell $cone $fast_masters $up_master] fast_master fast_error
+            lassign [try_bypass $clock $up_cell $cone $fast_error] bypassed bypass_error loads
+            if {$bypassed} {
+                foreach load $loads {
+                    lappend changed_insts $load
+                }
+                incr resized
+                puts [format "trim: %-48s late, delay cell %s %s bypassed, %d registers, outside %.3f -> %.3f ns" \
+                    $leaf $up_name $up_master [llength $cone] $best_error $bypass_error]
+            } elseif {$fast_master ne $up_master} {
+                lappend changed_insts [sta::sta_to_db_inst $up_cell]
+                incr resized
+                puts [format "trim: %-48s late, delay cell %s %s -> %s, %d registers, outside %.3f -> %.3f ns" \
+                    $leaf $up_name $up_master $fast_master [llength $cone] $best_error $fast_error]
+            }
+        }
+    }
     if {$early >= $low || $best_error < 0.01} {
         continue
     }
@@ -408,64 +515,6 @@ dict for {leaf pins} $leaves {
     incr inserted
     puts [format "trim: %-48s %-14s in front, outside %.3f -> %.3f ns" $leaf $delay_master $best_error $delay_error]
 }
-
-# ============================================================================
-#  Clock nets with detours
-# ============================================================================
-
-# Global routing took some clock nets far round their pins' box (on
-# route-10 the lane 3 mux output at 1,702 um for a box of 827 um, and a
-# leaf net of lane 3 at 1,846 um for 950 um), and every register below
-# such a net is late by its detour. The nets that scripts/clock_detours.py
-# lists are routed again here, with the trim's own changes: each loses its
-# wire, and one of its pins is taken off and put back, which has the
-# incremental global route give it new guides. The trim above timed them
-# with their old wires, so the next round's trim sees the result.
-set detour_nets {}
-if {[info exists ::env(TRIM_DETOURS)] && $mode eq "func"} {
-    set detour_file $::env(TRIM_DETOURS)
-    if {![file exists $detour_file]} {
-        error "trim: detour list $detour_file is missing"
-    }
-    set handle [open $detour_file]
-    foreach line [split [read $handle] "\n"] {
-        if {[llength $line] == 0} {
-            continue
-        }
-        set name [lindex [split $line " "] 0]
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "trim: detour net $name not in the database"
-        }
-        lappend detour_nets $net
-    }
-    close $handle
-}
-if {[llength $detour_nets] > 0} {
-    if {!$global_route_open} {
-        global_route -start_incremental
-        set global_route_open 1
-    }
-    foreach net $detour_nets {
-        set load ""
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} {
-                set load $iterm
-                break
-            }
-        }
-        if {$load eq ""} {
-            error "trim: detour net [$net getName] has no load"
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        $load disconnect
-        $load connect $net
-        puts [format "trim detour: %s routed again" [$net getName]]
-    }
-}
-puts [format "trim: %s %d clock nets with detours routed again" $mode [llength $detour_nets]]
 
 # ============================================================================
 #  Legalization and nets to reroute

@@ -6,8 +6,10 @@
 
 Writes the name of each routed clock net whose wire is longer than 1.3
 times the half perimeter of its pins' box plus 100 um, with both lengths,
-one net a line. The skew trim has the router route these nets again, since
-a detour of a clock net adds its delay to every register below it.
+one net a line, for the ECO's record: a detour of a clock net adds its
+delay to every register below it, which the skew trim then has to balance.
+On route-12 the incremental router, asked to route such nets again, took
+the same paths, so the list only reports them.
 """
 
 import sys
