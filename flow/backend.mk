@@ -71,8 +71,9 @@ $(FLOW)/route/brecon.odb: $(FLOW)/route/inputs.sha
 
 # Repair on the routed database, one session for each mode and corner, then
 # detailed route of the changed nets. Nets that a repair changes are timed on
-# estimates until they are routed, so a second round repairs func on the
-# first round's extraction. Each mode and corner is reported at the end.
+# estimates until they are routed, so a second round trims the tree and
+# repairs every mode again on the first round's extraction. Each mode and
+# corner is reported at the end.
 ECO_STEPS  := func_slow func_fast shift_slow shift_fast capture_slow capture_fast
 ECO_TCL    := scripts/clock_detours.py flow/skew_trim.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_report.tcl flow/extract.tcl
 

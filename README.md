@@ -52,6 +52,13 @@ since 1.0 are these:
   because the router stopped there three times on a ruled clock net
   (GRT-0183). Without any clock rule the routed core skew was 1.02 ns
   (runs/route-09.rst, runs/route-10.rst).
+* The ECO's skew trim aligns the branches below the clock muxes before it
+  trims the leaves: a lane or shift-group branch that ends early takes
+  delay cells in front of the mux input that the mode selects. Each later
+  ECO round trims again on the previous round's extraction and repairs all
+  six steps, the trim window ends where all but the latest 0.5% of a
+  clock's registers arrive, and a late leaf's nearest tree delay cell may
+  take a buffer or go (runs/route-11.rst, runs/route-12.rst).
 * Global placement reweights for timing once, since the second reweight
   aborts inside the timer on the 1.1 netlist (runs/place-10.rst).
 * `make signoff`, with nothing on its command line, is the release
@@ -74,9 +81,15 @@ incremental reroutes. It passed global routing
 without overflow at -0.087 ns, within the gate, and routed without router
 violations at +0.22 ns func setup (slow corner alone), but its routed core
 skew was 1.093 ns against the 0.6 ns limit (0.487 ns after the tree), which
-the ECO's skew trim cannot close (4,688 of 6,291 registers outside its
-window) and whose cause has not been found.
-flow/ holds route-10's settings.
+the leaf trim of its commit cannot close (4,688 of 6,291 registers outside
+its window). The cause is between the lanes, not in the leaves: each of
+the four lanes below the core clock muxes spans 0.35 to 0.53 ns, but their
+means are 4.54, 4.77, 4.65 and 5.07 ns, set at the mux outputs, and the lane
+3 mux drives a net that the router took to 1,702 um for a pin box of 827
+um (runs/route-11.rst). route-11 and route-12 are ECO trials on route-10's
+routed database with the branch trim; their first rounds routed to 0.741
+and 0.755 ns at slow, each held by a thin late tail, and both were stopped
+in their second rounds.
 
 What stays open for 1.1:
 
@@ -186,7 +199,7 @@ of its inputs changes.
 | `make place` | timing-driven placement, clock gate clones, repair |
 | `make cts` | clock trees, branch padding, shift alignment, setup and hold repair in every mode |
 | `make route` | global route, repair on its parasitics, a second full route with the clock-net rule, setup gate, antennas, fill cells, detailed route, extraction |
-| `make eco` | repair in each mode and corner on the extraction, SRAM pins buffered where still over, reroute of the changed nets only, antennas, in two rounds (`ECO_ROUNDS`) |
+| `make eco` | skew trim (clock-mux branches, then leaves), repair in each mode and corner on the extraction, SRAM pins buffered where still over, reroute of the changed nets only, antennas, in two rounds (`ECO_ROUNDS`), each trimming again |
 | `make gds` | final database, stream, seal ring, metal, Activ and GatPoly fill |
 | `make signoff` | everything above from a clean checkout, `signoff run`, then the project's checks |
 
