@@ -89,15 +89,21 @@ means are 4.54, 4.77, 4.65 and 5.07 ns, set at the mux outputs, and the lane
 um (runs/route-11.rst). route-11 and route-12 are ECO trials on route-10's
 routed database with the branch trim; their first rounds routed to 0.741
 and 0.755 ns at slow, each held by a thin late tail, and both were stopped
-in their second rounds.
+in their second rounds. route-13 is `make signoff` at commit 91ddde1 from
+route-10's routed database, with the trim in both ECO rounds: its ECO
+routed without router violations at func setup +0.373 ns (slow), worst
+hold +0.027 ns (fast) and clock skew 0.507 ns in the core domain and in the
+worst shift group at slow (runs/route-13.rst). Its GDS and sign-off had not
+run to an end when this landed.
 
 What stays open for 1.1:
 
-* The release run. route-10's routed clock skew must be explained and
-  brought under 0.6 ns, and its ECO, GDS and sign-off must pass.
-  route-09's figures come from its ECO, the project's own checks and a
-  sign-off run without a verdict, and its netlist misses the utilization
-  target.
+* The release run. route-13's ECO closed timing and the clock skew, but
+  its GDS and sign-off, DRC deck included, must run and pass, and every
+  record of the release run (stage table, sign-off table, verdict, layout
+  picture, units report) must follow. route-09's figures come from its
+  ECO, the project's own checks and a sign-off run without a verdict, and
+  its netlist misses the utilization target.
 * Capture-mode power on a final layout. `make unit-report` computes it, but
   it has run only on route-08's placed database with placement parasitics.
 * The hand-off manifest of 1.1 and a byte-for-byte comparison of a rebuilt
