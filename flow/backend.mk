@@ -11,7 +11,7 @@ BACKEND_TCL := $(FLOW_SETUP) flow/backend.tcl
 # The project's own checks, each a key of signoff/pending
 OWN_CHECKS := clock_skew hold_area chains tm2_spacing floorplan scan_shift reset_x scan_enable ir_drop out_link
 
-.PHONY: tree align cts groute route eco finish gds route-image stage-timing group-hold signoff $(addprefix check-,$(OWN_CHECKS))
+.PHONY: tree align cts groute route eco fanout finish gds route-image stage-timing group-hold signoff $(addprefix check-,$(OWN_CHECKS))
 
 # ============================================================================
 #  Stages
@@ -135,8 +135,37 @@ $(FLOW)/eco/brecon.odb: $(FLOW)/eco/inputs.sha
 	wait
 	grep -h '^slack' $(addprefix $(FLOW)/eco/report_,$(addsuffix .log,$(ECO_STEPS)))
 
-$(FLOW)/final/inputs.sha: $(FLOW)/eco/brecon.odb FORCE
-	@$(STAMP) $@ $(BACKEND_TCL) flow/finish.tcl $(FLOW)/eco/brecon.odb
+# Buffers over the fanout limit split on the ECO's database, their nets
+# routed and the whole database extracted again. The ECO keeps clock nets
+# as the tree builder left them, and in route-10 the builder's SPI clock
+# root drove 16 buffers. With nothing over the limit, the ECO's files pass
+# through unchanged.
+$(FLOW)/fanout/inputs.sha: $(FLOW)/eco/brecon.odb FORCE
+	@$(STAMP) $@ $(BACKEND_TCL) flow/fanout.tcl flow/fanout_route.tcl flow/extract.tcl flow/stage_timing.tcl \
+	  $(FLOW)/eco/brecon.odb
+
+$(FLOW)/fanout/brecon.odb: $(FLOW)/fanout/inputs.sha
+	FANOUT_INPUT=eco/brecon.odb FANOUT_OUTPUT=fanout/edit.odb \
+	  $(BACKEND) -log $(FLOW)/fanout/edit.log flow/fanout.tcl > /dev/null
+	grep '^fanout' $(FLOW)/fanout/edit.log
+	if grep -q '^fanout: 0 copies' $(FLOW)/fanout/edit.log; then \
+	  for file in def spef slow.spef typ.spef fast.spef odb; do \
+	    cp $(FLOW)/eco/brecon.$$file $(FLOW)/fanout/brecon.$$file; \
+	  done; \
+	else \
+	  $(BACKEND) -log $(FLOW)/fanout/route.log flow/fanout_route.tcl > /dev/null && \
+	  grep -E 'DRT-0199' $(FLOW)/fanout/route.log | tail -2; \
+	fi
+	for step in $(ECO_STEPS); do \
+	  STAGE=fanout MODE=$${step%_*} CORNER=$${step#*_} REPORT_THREADS=2 \
+	    $(BACKEND) -log $(FLOW)/fanout/report_$$step.log flow/stage_timing.tcl > /dev/null & \
+	done; \
+	wait
+	grep -h '^stage' $(addprefix $(FLOW)/fanout/report_,$(addsuffix .log,$(ECO_STEPS)))
+	test $$(cat $(addprefix $(FLOW)/fanout/report_,$(addsuffix .log,$(ECO_STEPS))) | grep -c '^stage') -eq $(words $(ECO_STEPS))
+
+$(FLOW)/final/inputs.sha: $(FLOW)/fanout/brecon.odb FORCE
+	@$(STAMP) $@ $(BACKEND_TCL) flow/finish.tcl $(FLOW)/fanout/brecon.odb
 
 $(FLOW)/final/brecon.odb: $(FLOW)/final/inputs.sha
 	$(BACKEND) -log $(FLOW)/final/finish.log flow/finish.tcl > /dev/null
@@ -177,6 +206,7 @@ cts:    $(FLOW)/cts/brecon.odb
 groute: $(FLOW)/route/global.odb
 route:  $(FLOW)/route/brecon.odb
 eco:    $(FLOW)/eco/brecon.odb
+fanout: $(FLOW)/fanout/brecon.odb
 finish: $(FLOW)/final/brecon.odb
 gds:    $(FLOW)/final/brecon.gds
 
@@ -187,7 +217,7 @@ route-image: $(FLOW)/final/brecon.png
 # ============================================================================
 
 check-clock_skew: $(FLOW)/final/brecon.odb
-	$(PYTHON) scripts/clock_skew.py $< --spef '$(FLOW)/eco/brecon.{corner}.spef' \
+	$(PYTHON) scripts/clock_skew.py $< --spef '$(FLOW)/fanout/brecon.{corner}.spef' \
 	  --threads $(THREADS) --out $(FLOW)/final/clock_skew.rpt
 
 check-hold_area: $(FLOW)/final/brecon.odb
@@ -209,10 +239,10 @@ check-floorplan: $(FLOW)/final/brecon.odb
 # Worst setup and hold of every stage in each mode and corner, for the run
 # record, four sessions at a time. It reads the databases as they stand and
 # rebuilds none, since a run record describes the run that made them.
-STAGE_RUNS := $(foreach stage,place cts groute route eco,$(foreach step,$(ECO_STEPS),$(stage)/$(step)))
+STAGE_RUNS := $(foreach stage,place cts groute route eco fanout,$(foreach step,$(ECO_STEPS),$(stage)/$(step)))
 
 stage-timing:
-	test -f $(FLOW)/eco/brecon.odb
+	test -f $(FLOW)/fanout/brecon.odb
 	printf '%s\n' $(STAGE_RUNS) | xargs -P 4 -I RUN sh -c 'run=RUN; step=$${run#*/}; \
 	  STAGE=$${run%/*} MODE=$${step%_*} CORNER=$${step#*_} REPORT_THREADS=1 \
 	  $(BACKEND) -log $(FLOW)/stage_$$(echo RUN | tr / _).log flow/stage_timing.tcl > /dev/null'
@@ -226,7 +256,7 @@ stage-timing:
 GROUP_RUNS := shift_slow shift_fast capture_slow capture_fast
 
 group-hold:
-	test -f $(FLOW)/eco/brecon.odb
+	test -f $(FLOW)/fanout/brecon.odb
 	printf '%s\n' $(GROUP_RUNS) | xargs -P 4 -I RUN sh -c 'run=RUN; \
 	  MODE=$${run%_*} CORNER=$${run#*_} REPORT_THREADS=1 \
 	  $(BACKEND) -log $(FLOW)/group_hold_RUN.log flow/group_hold.tcl > /dev/null'

@@ -7,7 +7,7 @@ source flow/common.tcl
 source flow/backend.tcl
 
 read_corner_views {slow}
-read_db $build_dir/eco/brecon.odb
+read_db $build_dir/fanout/brecon.odb
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]

@@ -12,10 +12,10 @@ set mode   $::env(MODE)
 set corner $::env(CORNER)
 
 read_corner_views [list $corner]
-read_db $build_dir/eco/brecon.odb
+read_db $build_dir/fanout/brecon.odb
 set_wire_model
 read_mode_sdc $mode
-read_scaled_spefs $build_dir/eco/brecon.spef [list $corner]
+read_scaled_spefs $build_dir/fanout/brecon.spef [list $corner]
 
 # Worst hold of the paths launched in one group and captured in another
 set clocks {shift_clk0 shift_clk1 shift_clk2 shift_clk3}

@@ -10,7 +10,7 @@ HANDOFF_CORNERS := slow typ fast
 
 FINAL_ODB   := $(FLOW)/final/brecon.odb
 FINAL_GDS   := $(FLOW)/final/brecon.gds
-FINAL_SPEF  := $(foreach corner,$(HANDOFF_CORNERS),$(FLOW)/eco/brecon.$(corner).spef)
+FINAL_SPEF  := $(foreach corner,$(HANDOFF_CORNERS),$(FLOW)/fanout/brecon.$(corner).spef)
 
 HANDOFF_VIEWS := brecon_chip.gds brecon_chip.lef $(foreach corner,$(HANDOFF_CORNERS),brecon_chip_$(corner).lib) \
                  brecon_chip.v brecon_chip.physical.v $(foreach corner,$(HANDOFF_CORNERS),brecon_chip.$(corner).spef) \
@@ -38,14 +38,14 @@ $(HANDOFF_WORK)/gds.sha: handoff-inputs
 	@$(STAMP) $@ $(FINAL_GDS)
 
 $(HANDOFF_WORK)/spef_%.sha: handoff-inputs
-	@$(STAMP) $@ $(FLOW)/eco/brecon.$*.spef
+	@$(STAMP) $@ $(FLOW)/fanout/brecon.$*.spef
 
 $(HANDOFF_WORK)/sdc.sha: handoff-inputs
 	@$(STAMP) $@ scripts/handoff_sdc.py $(SDC)
 
 $(HANDOFF_WORK)/model_%.sha: handoff-inputs
 	@$(STAMP) $@ $(FLOW_SETUP) flow/handoff/timing_model.tcl scripts/handoff_sdc.py $(SDC) \
-	  $(FINAL_ODB) $(FLOW)/eco/brecon.$*.spef
+	  $(FINAL_ODB) $(FLOW)/fanout/brecon.$*.spef
 
 # ============================================================================
 #  Views
@@ -62,7 +62,7 @@ $(HANDOFF)/brecon_chip.v $(HANDOFF)/brecon_chip.physical.v $(HANDOFF_WORK)/netli
 	$(HANDOFF_RUN) -log $(HANDOFF_WORK)/netlist.log flow/handoff/netlist.tcl > /dev/null
 
 $(HANDOFF)/brecon_chip.%.spef: $(HANDOFF_WORK)/spef_%.sha
-	cp $(FLOW)/eco/brecon.$*.spef $@
+	cp $(FLOW)/fanout/brecon.$*.spef $@
 
 $(HANDOFF)/brecon_chip.%.sdc: $(HANDOFF_WORK)/sdc.sha
 	$(PYTHON) scripts/handoff_sdc.py flow/sdc/$*.sdc $@

@@ -4,7 +4,7 @@
 
 # The extracted parasitics belong to the final database only
 IR_DB      ?= $(FLOW)/final/brecon.odb
-IR_SPEF    ?= $(if $(filter $(FLOW)/final/brecon.odb,$(IR_DB)),$(wildcard $(FLOW)/eco/brecon.spef))
+IR_SPEF    ?= $(if $(filter $(FLOW)/final/brecon.odb,$(IR_DB)),$(wildcard $(FLOW)/fanout/brecon.spef))
 IR_OUT     ?= build/ir
 IR_OPTIONS ?=
 

@@ -17,6 +17,7 @@ set database [dict get {
     groute route/global.odb
     route  route/brecon.odb
     eco    eco/brecon.odb
+    fanout fanout/brecon.odb
 } $stage]
 
 read_corner_views [list $corner]
@@ -42,8 +43,8 @@ switch $stage {
     route {
         read_scaled_spefs $build_dir/route/brecon.spef [list $corner]
     }
-    eco {
-        read_scaled_spefs $build_dir/eco/brecon.spef [list $corner]
+    eco - fanout {
+        read_scaled_spefs $build_dir/$stage/brecon.spef [list $corner]
     }
 }
 

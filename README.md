@@ -206,6 +206,7 @@ of its inputs changes.
 | `make cts` | clock trees, branch padding, shift alignment, setup and hold repair in every mode |
 | `make route` | global route, repair on its parasitics, a second full route with the clock-net rule, setup gate, antennas, fill cells, detailed route, extraction |
 | `make eco` | skew trim (clock-mux branches, then leaves), repair in each mode and corner on the extraction, SRAM pins buffered where still over, reroute of the changed nets only, antennas, in two rounds (`ECO_ROUNDS`), each trimming again |
+| `make fanout` | each buffer over the fanout limit of 8 cloned beside itself with its loads split by position, the changed nets routed, extraction and a timing report in each mode and corner |
 | `make gds` | final database, stream, seal ring, metal, Activ and GatPoly fill |
 | `make signoff` | everything above from a clean checkout, `signoff run`, then the project's checks |
 
@@ -255,7 +256,7 @@ with Z3 for `make formal`. The IHP SG13G2 kit is read from
 ## Hand-off views
 
 `make handoff` writes the views for chip integration to `build/handoff/`
-from the final database, its GDS and the ECO's extraction as they stand. It
+from the final database, its GDS and the fanout stage's extraction as they stand. It
 reruns no flow stage and stops with a message when one of those files is
 missing. It ends with `make handoff-check`, which reads every view back with
 OpenROAD, OpenSTA or KLayout and fails on any warning that is not expected.
@@ -270,7 +271,7 @@ others), which it must reject. The views are listed below.
 | `brecon_chip_slow.lib`, `_typ.lib`, `_fast.lib` | func-mode timing model of each corner, written in a session of its own from that corner's SPEF |
 | `brecon_chip.v` | netlist without fill, decap, antenna diodes, pad-ring corners and fillers, and bond pads |
 | `brecon_chip.physical.v` | netlist with every cell, which the SPEF files match |
-| `brecon_chip.slow.spef`, `.typ.spef`, `.fast.spef` | the ECO's extraction, capacitance scaled by 1.12, 1.0 and 0.88 |
+| `brecon_chip.slow.spef`, `.typ.spef`, `.fast.spef` | the fanout stage's extraction of the final layout, capacitance scaled by 1.12, 1.0 and 0.88 |
 | `brecon_chip.func.sdc`, `.shift.sdc`, `.capture.sdc` | sign-off constraints with `common.tcl` and `test.tcl` written in |
 | `scan_chains.def.txt` | scan chains traced through the final database, each with its ports, group, clock, enable and flop order, and compared flop for flop with `doc/scan_chains.txt` |
 | `manifest.txt` | size and sha256 of each file, with the source database and commit |
