@@ -80,12 +80,23 @@ The core domain went from 1.093 ns (route-10, routed) to 0.540 ns after the
 first round and 0.507 ns after the second, against 0.6 ns.
 
 
-3. State
-========
+3. Sign-off
+===========
 
-The final database was written, and the GDS stage (stream, seal ring,
-metal fill) was running when the work landed; stopping ends it. The GDS
-and the sign-off run, with its DRC deck, have not run to an end, so
-route-13 has no sign-off figures and no verdict. Its build folder holds
-the final database, so that ``make signoff`` in a clean clone of the same
-commit with that folder as its build resumes at the GDS.
+``make signoff`` in a clean clone of commit 3326c0a, whose stamped inputs
+are those of 91ddde1, with route-13's build folder copied in, resumed at
+the GDS as expected and started sign-off. Every check that ended passed
+except one::
+
+    FAIL  electrical   19 of 28 items passed, 461 s
+            fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_u_core.spi_clk/X 16 (at most 8)
+
+The same pin failed in each of the three modes at each corner. The root
+buffer of the SPI clock tree (sg13g2_buf_16) drove all 16 buffers of the
+tree's leaf level. The tree builder made it so in route-10's tree (the
+tree of route-09 had two loads there), the route and the ECO keep clock
+nets as they are, and the flow had no check of its own for fanout. Slack
+(63 of 63 items), clocks, routing, antenna, power, IR drop, gatesim,
+mutants, rtl and LVS (25 of 25 items) passed. The run was stopped in its
+DRC deck once route-14, which splits that buffer, had reached sign-off,
+so route-13 has no DRC figure and no verdict.
