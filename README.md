@@ -12,25 +12,38 @@ protects them with RS(255,239) and sends them 16 bits wide at 60.12 MHz with a
 forwarded clock. The core runs at 120.24 MHz. It is one flat level, `brecon`,
 with top module `brecon_chip`, a 90-pad ring and ten SRAM macros.
 
-![Signed-off layout of release 1.0, run route-07](runs/route-07.png)
+![Signed-off layout of release 1.1, run route-14](runs/route-14.png)
+
+**Release 1.1 is commit a64e50c, signed off.** Its release run, route-14,
+is `make signoff` with nothing on its command line in a clean clone of
+that commit, and it ended in
+
+    SIGNOFF PASS brecon: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with every project check passing. The layout is a GDS with the kit's seal
+ring and the project's metal, Activ and GatPoly fill on the 5,293 x 1,500
+um outline frozen at RTL freeze. route-14's build folder was that of
+route-13, so the content stamps kept route-10's stages up to the route
+and route-13's ECO, whose inputs a64e50c did not change; the record of
+each stage is in runs/route-10.rst, runs/route-13.rst and
+runs/route-14.rst, and the targets table below gives route-14's figures.
+The hand-off manifest of the release (size and sha256 of every view, the
+source database and the commit) is runs/route-14-manifest.txt. A GDS
+rebuilt from route-14's final layout with the GDS stage's commands was
+byte for byte the release GDS, and the hand-off views written a second
+time into another folder were byte for byte the same. The SPEF views carry
+the time of their extraction in their `*DATE` line, so SPEF files from a
+rebuilt layout differ from the release's in that line.
 
 **Release 1.0 is commit e3a3868, signed off.** Its release run, route-07,
 ran the whole flow from an empty build folder in a clean checkout of that
 commit (`GROUTE_GATE=report make signoff THREADS=10 SIGNOFF_ARGS=--record`)
-and ended in
+and ended in SIGNOFF PASS with 29 passed, and in SIGNOFF PASS with 30
+passed when judged with the release bars (runs/route-07.rst). A chip of
+release 1.0 needs the board to hold rst_core_n and rst_bx_n low together
+for 75 ns once both are low. Release 1.1 has no such rule.
 
-    SIGNOFF PASS brecon: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-
-with every project check passing. The same layout judged with the release
-bars (`signoff run signoff/brecon.toml --release`) ended in SIGNOFF PASS
-with 30 passed. The layout is a GDS with the kit's seal ring and the
-project's metal, Activ and GatPoly fill on the 5,293 x 1,500 um outline
-frozen at RTL freeze. The record is runs/route-07.rst, and the targets
-table below gives its figures. Release 1.0 requires the board to hold
-rst_core_n and rst_bx_n low together for 75 ns once both are low.
-
-**Release 1.1 is not yet signed off.** It removes that rule. The changes
-since 1.0 are these:
+The changes of 1.1 since 1.0 are these:
 
 * The link FIFO clears both pointers by a four-phase handshake that its
   write half starts (specification, section 5.3), so the two resets may
@@ -50,64 +63,56 @@ since 1.0 are these:
   Metal4 it cost two tracks for every vertical clock wire. The rule is
   off while the repair and antenna repair reroute nets incrementally,
   because the router stopped there three times on a ruled clock net
-  (GRT-0183). Without any clock rule the routed core skew was 1.02 ns
-  (runs/route-09.rst, runs/route-10.rst).
+  (GRT-0183) (runs/route-09.rst, runs/route-10.rst).
 * The ECO's skew trim aligns the branches below the clock muxes before it
   trims the leaves: a lane or shift-group branch that ends early takes
   delay cells in front of the mux input that the mode selects. Each later
   ECO round trims again on the previous round's extraction and repairs all
   six steps, the trim window ends where all but the latest 0.5% of a
   clock's registers arrive, and a late leaf's nearest tree delay cell may
-  take a buffer or go (runs/route-11.rst, runs/route-12.rst).
+  take a buffer or go (runs/route-11.rst to runs/route-13.rst).
+* A fanout stage after the ECO clones each buffer that drives more than
+  the fanout limit of 8 beside itself and splits its loads by position.
+  The tree builder had hung all 16 leaf-level buffers of the SPI clock
+  tree on its root, which failed sign-off's electrical check in route-13
+  (runs/route-14.rst).
 * Global placement reweights for timing once, since the second reweight
   aborts inside the timer on the 1.1 netlist (runs/place-10.rst).
 * `make signoff`, with nothing on its command line, is the release
   command. The flow stages run at a fixed 10 threads (flow/setup.tcl)
   whatever THREADS says, it writes the sign-off figures to
   runs/signoff.csv, and the GDS is written without time stamps.
-* The unit report computes capture-mode power.
+* The unit report computes capture-mode power (runs/units-04.rst).
 
-Two release runs of 1.1 followed route-08 (runs/route-08.rst). route-09
-is `make signoff` at commit e847518, with the global-route fix and the
-netlist of route-08 (46.09% utilization). It passed global routing without
-overflow (+0.013 ns), routed without router violations and closed every
-mode and corner in the ECO (func setup +0.056 ns at slow, worst hold
-+0.034 ns, core skew 0.523 ns, worst shift group 0.539 ns, hold buffers
-1.39% of cell area). Its sign-off run had passed 27 checks, LVS among them,
-and was running the DRC deck at this commit, so it has no verdict, and its
-netlist misses the utilization target. route-10 is `make signoff` at commit b9cfbca, with
-the synthesis change (45.89%) and the clock rule off during the
-incremental reroutes. It passed global routing
-without overflow at -0.087 ns, within the gate, and routed without router
-violations at +0.22 ns func setup (slow corner alone), but its routed core
-skew was 1.093 ns against the 0.6 ns limit (0.487 ns after the tree), which
-the leaf trim of its commit cannot close (4,688 of 6,291 registers outside
-its window). The cause is between the lanes, not in the leaves: each of
-the four lanes below the core clock muxes spans 0.35 to 0.53 ns, but their
-means are 4.54, 4.77, 4.65 and 5.07 ns, set at the mux outputs, and the lane
-3 mux drives a net that the router took to 1,702 um for a pin box of 827
-um (runs/route-11.rst). route-11 and route-12 are ECO trials on route-10's
-routed database with the branch trim; their first rounds routed to 0.741
-and 0.755 ns at slow, each held by a thin late tail, and both were stopped
-in their second rounds. route-13 is `make signoff` at commit 91ddde1 from
-route-10's routed database, with the trim in both ECO rounds: its ECO
-routed without router violations at func setup +0.373 ns (slow), worst
-hold +0.027 ns (fast) and clock skew 0.507 ns in the core domain and in the
-worst shift group at slow (runs/route-13.rst). Its GDS and sign-off had not
-run to an end when this landed.
+The runs of 1.1 before the release were these. route-08 (runs/route-08.rst)
+overflowed in global routing. route-09 closed its ECO but its netlist
+missed the utilization target, and its sign-off was stopped in the DRC
+deck. route-10 routed the netlist of synth-02 without router violations at
++0.22 ns func setup, but with 1.093 ns of core clock skew, set by the
+offsets between the four lanes at the clock muxes. route-11 and route-12
+were ECO trials of the branch trim on route-10's routed database, and
+route-13 closed the ECO at 0.507 ns of skew, +0.373 ns func setup and
++0.027 ns worst hold; its sign-off failed only the fanout of the SPI clock
+root, and was stopped in its DRC deck once route-14 had reached sign-off.
 
 What stays open for 1.1:
 
-* The release run. route-13's ECO closed timing and the clock skew, but
-  its GDS and sign-off, DRC deck included, must run and pass, and every
-  record of the release run (stage table, sign-off table, verdict, layout
-  picture, units report) must follow. route-09's figures come from its
-  ECO, the project's own checks and a sign-off run without a verdict, and
-  its netlist misses the utilization target.
-* Capture-mode power on a final layout. `make unit-report` computes it, but
-  it has run only on route-08's placed database with placement parasitics.
-* The hand-off manifest of 1.1 and a byte-for-byte comparison of a rebuilt
-  GDS, which need the final layout.
+* No run of `make signoff` from an empty build folder at commit a64e50c
+  has been made. route-14 took the stages up to the route from route-10
+  (commit b9cfbca) and the ECO from route-13 (commit 91ddde1), whose
+  inputs are the same by content, so the flow of 1.1 has not been timed
+  end to end on one machine.
+* The fanout split made the SPI clock branch later: shift_clk3 at slow went
+  from 0.507 ns of skew after the ECO to 0.588 ns, 12 ps inside the limit,
+  because the copy's input pin loads the tree delay cell that drives the
+  root. The stage does not trim the tree again after its split.
+* Capture-mode power is a bound at 50% toggle on every free net and
+  equals shift's (runs/units-04.rst); the capture cycles were not
+  simulated for their own activity.
+* route-14 was not judged a second time with the release bars (`signoff
+  run signoff/brecon.toml --release`), as route-07 was for 1.0.
+* The SPEF views carry the time of their extraction, so a rebuild cannot
+  repeat their sha256 in the manifest unless that line is masked.
 * The proof task repeated of link_fifo_fresh (any start, any phase) was not
   decided by pdr in 60 minutes. It runs alone as `make formal-free` and is
   no pass. The tasks single, aligned, offset and glitch cover the same
@@ -146,37 +151,38 @@ d790ff5.
 ## Targets and results
 
 The table below holds each target of the specification against the figure
-measured in release 1.0's run, route-07, or the run named. Release 1.1 has
-no sign-off figures of its own. The figures of route-09 and route-10 are given above.
+measured in release 1.1's run, route-14. Release 1.0's figures are in
+runs/route-07.rst.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Link occupancy in the workload run | at least 60% | 63.84% | sign-off bench, route-07 | met |
-| Records lost in the workload run | 0 | 0 | sign-off bench, route-07 | met |
-| Output bytes per core cycle with a backlog | at least 1.0 | 1.0000 | sign-off bench, route-07 | met |
-| Testbench runs, RTL and both netlists | 12 pass | 12 pass on RTL, synthesized and final netlist | sign-off bench and gatesim, route-07 | met |
-| Reset runs from random flop states | pass | 20 of 20 (4 runs, seeds 1, 2, 3, 7, 11) | make reset-random | met |
-| Line and branch coverage | 90% | passed, 3 of 3 items | sign-off coverage, route-07 | met |
-| Mutants caught | 26 of 30, 14 of 20 | passed; survivors 1, 15, 95 and 99, of which 1 and 99 are proved to make no difference at the ports, 95 is caught by the arbitration proof, and 15 (a link FIFO word gate's scan enable stuck low) changes nothing outside test mode, which the link FIFO proof ties off, and that proof holds for one reset and under the reset overlap rule | sign-off mutants, route-07; make formal | met |
-| Cells | about 43,300 synthesized (plan as revised) | 44,051 synthesized, 63,069 placed with tree, repair and clones | runs/units-03.rst, route-07 | met |
-| Die outline | at most 1,500 um high, 7,939,500 um2 | 5,293 x 1,500 um, 7,939,500 um2 | sign-off goals, route-07 | met |
-| Setup, func, slow corner | 0 ns | +0.085 ns (typical +1.134, fast +1.276) | sign-off slack, route-07 | met |
-| Setup, shift and capture | 0 ns | shift +2.271 ns, capture +2.047 ns (slow) | sign-off slack, route-07 | met |
-| Hold, every mode and corner | 0 ns | +0.036 ns worst (func and capture, fast) | sign-off slack, route-07 | met |
-| Output link against out_clk | inside the 1.8 ns window | setup +0.834, +1.134 and +1.276 ns (slow, typical, fast); hold +6.5 ns or more | scripts/out_link.py on route-07 | met |
-| Clock skew, core domain and each shift group | 0.6 ns | 0.517 ns core, 0.480 ns worst group (slow, after the ECO) | scripts/clock_skew.py, route-07 | met |
-| Register clock slew at typical | 150 ps | met on every pin | sign-off clocks, route-07 | met |
-| Slew, capacitance and fanout | Liberty limits | no pin over in any mode or corner | sign-off electrical, route-07 | met |
-| Hold buffers | under 8% of cell area | 1.23% | scripts/hold_area.py, route-07 | met |
-| Scan chains | 16, balanced within 5% | 16, 513 to 517 flops; shift simulation passes on the final netlist | scripts/check_chains.py, scripts/scan_shift_sim.py, route-07 | met |
-| Control outputs known after reset | no X | none | scripts/reset_xsim.py, route-07 | met |
-| Static IR drop at 1.25 x power | 24 mV (2%) | func 6.3 and 6.3 mV, shift 8.5 and 8.4 mV (VDD, VSS) | scripts/ir_drop.py, route-07 | met |
-| Static IR drop at the workload (sign-off) | 1.6% | 0.215% (2.58 mV, VDD) | sign-off ir, route-07 | met |
-| TopMetal2 spacing (TM2.bR) | 5 um | 0 violations | scripts/check_tm2_spacing.py, route-07 | met |
-| Channel cell density and utilization (floorplan) | 60% and 46% | 57.6% at most, scan netlist at 45.98% | scripts/check_floorplan.py, route-07 | met |
-| Router violations, antennas | 0 | 0 and 0 | sign-off routing and antenna, route-07 | met |
-| LVS | clean | clean | sign-off lvs, route-07 | met |
-| DRC with density | clean | clean, every part of the deck (6,360 s) | sign-off drc, route-07 | met |
+| Link occupancy in the workload run | at least 60% | 63.84% | sign-off bench, route-14 | met |
+| Records lost in the workload run | 0 | 0 | sign-off bench, route-14 | met |
+| Output bytes per core cycle with a backlog | at least 1.0 | 1.0000 | sign-off bench, route-14 | met |
+| Testbench runs, RTL and both netlists | 12 pass | 12 pass on RTL, synthesized and final netlist | sign-off bench and gatesim, route-14 | met |
+| Reset runs from random flop states | pass | 20 of 20 (4 runs, seeds 1, 2, 3, 7, 11) | make reset-random, CI at a64e50c | met |
+| Reset overlap sweep | no unwritten word leaves a link FIFO | 0 failures over the sweep (a 4 ns gap to 78 ns of overlap in 2 ns steps, at three clk_bx phases) | bench run reset_all, sign-off bench, route-14 | met |
+| Line and branch coverage | 90% | passed, 3 of 3 items | sign-off coverage, route-14 | met |
+| Mutants caught | 26 of 30, 14 of 20 | passed; survivors 0, 16, 95, 98 and 102, of which 0 and 98 are proved to make no difference at the ports (link_rx_window, put_port_enable), 95 is caught by the arbitration proof (put_round_robin), 16 (a link FIFO word gate's scan enable stuck low) is caught by clock_gates_open, and 102 is not decided | sign-off mutants, route-14; make formal | met |
+| Cells | about 43,300 synthesized (plan as revised) | 43,444 synthesized, 63,356 placed with tree, repair and clones | runs/units-04.rst, route-14 | met |
+| Die outline | at most 1,500 um high, 7,939,500 um2 | 5,293 x 1,500 um, 7,939,500 um2 | sign-off goals, route-14 | met |
+| Setup, func, slow corner | 0 ns | +0.373 ns (typical +1.331, fast +1.353) | sign-off slack, route-14 | met |
+| Setup, shift and capture | 0 ns | shift +2.082 ns, capture +1.882 ns (slow) | sign-off slack, route-14 | met |
+| Hold, every mode and corner | 0 ns | +0.028 ns worst (func, shift and capture, fast) | sign-off slack, route-14 | met |
+| Output link against out_clk | inside the 1.8 ns window | setup +1.226, +1.331 and +1.353 ns (slow, typical, fast); hold +6.19 ns or more | scripts/out_link.py on route-14 | met |
+| Clock skew, core domain and each shift group | 0.6 ns | 0.505 ns core, 0.588 ns worst group (shift_clk3), slow | scripts/clock_skew.py, route-14 | met |
+| Register clock slew at typical | 150 ps | met on every pin | sign-off clocks, route-14 | met |
+| Slew, capacitance and fanout | Liberty limits | no pin over in any mode or corner | sign-off electrical, route-14 | met |
+| Hold buffers | under 8% of cell area | 1.46% (1,012 buffers) | scripts/hold_area.py, route-14 | met |
+| Scan chains | 16, balanced within 5% | 16, 517 to 521 flops; shift simulation passes on the final netlist | scripts/check_chains.py, scripts/scan_shift_sim.py, route-14 | met |
+| Control outputs known after reset | no X | none | scripts/reset_xsim.py, route-14 | met |
+| Static IR drop at 1.25 x power | 24 mV (2%) | func 7.3 and 7.0 mV, shift 12.0 and 11.1 mV (VDD, VSS) | scripts/ir_drop.py, route-14 | met |
+| Static IR drop at the workload (sign-off) | 1.6% | 0.20% (2.36 mV, VDD) | sign-off ir, route-14 | met |
+| TopMetal2 spacing (TM2.bR) | 5 um | 0 violations | scripts/check_tm2_spacing.py, route-14 | met |
+| Channel cell density and utilization (floorplan) | 60% and 46% | 57.5% at most, scan netlist at 45.89% | scripts/check_floorplan.py, route-14 | met |
+| Router violations, antennas | 0 | 0 and 0 | sign-off routing and antenna, route-14 | met |
+| LVS | clean | clean | sign-off lvs, route-14 | met |
+| DRC with density | clean | clean, every part of the deck (11,642 s) | sign-off drc, route-14 | met |
 
 The project's own checks (the scripts above and the floorplan checker) stand
 in for what the sign-off command does not measure. The SDC sets no slew
@@ -219,13 +225,18 @@ after it took 7 minutes in route-10 and 16 in route-09. Detailed routing
 took 2 hours and the ECO's two rounds another 2 in route-09, which ran
 beside route-10 with 10 threads each on the 15 cores, and about an hour
 and half an hour in earlier runs of the 1.0 layout, whose records give no
-exact times. The
-DRC deck with every rule took 6,360 s in route-07 and 13,874 s when the 1.0
-layout was rebuilt on a second machine of the same kind, so between 1.8
-and 3.9 hours. Its first extra-rule part runs flat on one thread, most of
-it in one rule (Act.c) whose checks grow with the length of the rows' Activ
-tap strips. The whole of `make signoff` has not been timed end to end on
-one machine. Each project check also runs alone as `make check-NAME`, with NAME
+exact times. In route-14 the fanout stage took 27 minutes (25 of them in
+the detailed route of its three nets) and the final database and GDS 5. The
+DRC deck with every rule took 6,360 s in route-07, 13,874 s when the 1.0
+layout was rebuilt on a second machine of the same kind, and 11,642 s in
+route-14 (on this machine, with other runs beside it for part of the
+time), so between 1.8 and 3.9 hours. Its first extra-rule part runs flat
+on one thread, most of it in one rule (Act.c) whose checks grow with the
+length of the rows' Activ tap strips. The whole sign-off run took about
+3.5 hours in route-14 and the project's checks after it about 20 minutes.
+The whole of `make signoff` from an empty build folder has not been timed
+end to end on one machine; the sum of the stage times above gives about 5
+to 9 hours. Each project check also runs alone as `make check-NAME`, with NAME
 one of clock_skew, hold_area, chains, tm2_spacing, floorplan, scan_shift,
 reset_x, scan_enable, ir_drop and out_link (the last reads the sign-off
 run's timing tables). `make reset-random` repeats the reset runs from
@@ -244,7 +255,7 @@ Its longest tasks took 12 minutes (link_fifo_fresh single) and 9 minutes
 `make formal-free` and `make fifo-mutants` run the undecided task and the
 hand-written mutants, outside CI.
 `make scan-defs` traces the scan chains through the final database, and
-`make unit-report` tables cells, area and power by unit (runs/units-03.rst for route-07).
+`make unit-report` tables cells, area and power by unit in func, shift and capture (runs/units-04.rst for route-14, runs/units-03.rst for route-07).
 
 The project needs these tools on the path: `signoff` (the sign-off command,
 required), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog,
