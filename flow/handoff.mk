@@ -61,8 +61,10 @@ $(HANDOFF)/brecon_chip.v $(HANDOFF)/brecon_chip.physical.v $(HANDOFF_WORK)/netli
     $(HANDOFF_WORK)/layout.sha
 	$(HANDOFF_RUN) -log $(HANDOFF_WORK)/netlist.log flow/handoff/netlist.tcl > /dev/null
 
+# The extraction's date is left out, so that a rebuild of the same layout
+# repeats the view byte for byte
 $(HANDOFF)/brecon_chip.%.spef: $(HANDOFF_WORK)/spef_%.sha
-	cp $(FLOW)/fanout/brecon.$*.spef $@
+	sed -e '1,10s/^\*DATE .*/*DATE ""/' $(FLOW)/fanout/brecon.$*.spef > $@
 
 $(HANDOFF)/brecon_chip.%.sdc: $(HANDOFF_WORK)/sdc.sha
 	$(PYTHON) scripts/handoff_sdc.py flow/sdc/$*.sdc $@
