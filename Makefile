@@ -84,11 +84,10 @@ $(FLOW)/global/brecon.odb: $(FLOW)/global/inputs.sha
 
 # Repair and legalization
 $(FLOW)/place/inputs.sha: $(FLOW)/global/brecon.odb FORCE
-	@$(STAMP) $@ $(FLOW_SETUP) flow/place.tcl flow/mirror.tcl $(SDC) $(FLOW)/global/brecon.odb
+	@$(STAMP) $@ $(FLOW_SETUP) flow/place.tcl $(SDC) $(FLOW)/global/brecon.odb
 
 $(FLOW)/place/brecon.odb: $(FLOW)/place/inputs.sha
 	$(OPENROAD) -log $(FLOW)/place/place.log flow/place.tcl > /dev/null
-	$(OPENROAD) -log $(FLOW)/place/mirror.log flow/mirror.tcl > /dev/null
 	cp $(FLOW)/global/chains.txt $(FLOW)/place/chains.txt
 
 # Timing of every mode at the slow corner, with the constraint checks

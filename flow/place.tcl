@@ -146,9 +146,9 @@ estimate_parasitics -placement
 repair_timing -setup -verbose -max_passes $setup_repair_passes -setup_margin $setup_repair_margin
 global_connect
 detailed_placement
+optimize_mirroring
+check_placement -verbose
 
-# Mirroring runs in a session of its own (flow/mirror.tcl). After the
-# threaded repair above it chose differently from run to run for the same
-# legalized placement (24,885 or 24,886 cells), and from a database read
-# afresh it repeats.
-write_db $build_dir/place/legal.odb
+report_design_area
+
+write_db $build_dir/place/brecon.odb
