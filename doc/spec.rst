@@ -897,11 +897,12 @@ the power of each mode, that is the functional workload and shift at 50%
 toggle. Static drop scales with current, so at each mode's own power the
 limit is 2% / 1.25 = 1.6% (19.2 mV). The chip has one level, so the whole
 budget belongs to it. The plan estimated about 40 mW at the workload. The
-signed-off layout (route-07, runs/units-03.rst) draws 90.67 mW at the
-typical corner at the workload: 61.1 mW on the core supply, of which the
-clock tree takes 34.4 mW, and 29.6 mW in the pads, which switch their board
-loads. Shift at 50% toggle draws 215.6 mW, 140.2 mW of it on the core
-supply.
+layout of release 1.1 (route-14, runs/units-04.rst) draws 89.60 mW at the
+typical corner at the workload: 60.0 mW on the core supply, of which the
+clock tree takes 33.05 mW, and 29.56 mW in the pads, which switch their
+board loads. Shift at 50% toggle draws 217.99 mW, 142.6 mW of it on the
+core supply. The capture cycles, simulated with random patterns, draw 48.76
+mW, 35.1 mW of it on the core supply.
 
 15 Timing budgets
 =================

@@ -11,10 +11,15 @@ the way units-01 describes for route-04. route-14 is the release run of
 1.1 (runs/route-14.rst). The tables below are its output (``units.rpt`` in
 its output folder), copied as generated. Power is at the typical corner
 with sign-off's typical SPEF, at the workload in func and at 50% toggle in
-shift. Capture mode is computed for the first time: its launch and capture
-cycles run at the shift clocks with scan_en low, under capture mode's
-constraints, and every net not held by case analysis toggles at 50% of
-shift_clk0, as in shift.
+shift. Capture mode takes its activity from a gate-level simulation of the
+final netlist (``make capture-power``, scripts/capture_power.py): the
+chains are loaded with a random pattern by 521 shift rounds, scan_clk
+stops after group 3 and scan_en falls, and the four capture edges follow
+10 ns apart, one for each shift group. The dump covers the 40 ns from the
+first capture edge, so the figure is the power of capture cycles repeated
+at the shift-clock rate. Eight patterns (seeds 1 to 8) were run, and the
+tables give their mean. Capture mode's constraints set the clocks and case
+analysis, as for shift.
 
 2. Cells and area
 =================
@@ -60,7 +65,7 @@ Mode     clock tree  registers  SRAMs  combinational   pads   total
 =======  ==========  =========  =====  =============  =====  ======
 func          33.05      21.51   2.80           2.68  29.56   89.60
 shift         15.53      55.92  12.10          59.09  75.35  217.99
-capture       15.53      55.92  12.10          59.09  75.35  217.99
+capture       10.75      10.78   7.07           6.52  13.65   48.76
 =======  ==========  =========  =====  =============  =====  ======
 
 The power of each unit is given below.
@@ -68,30 +73,53 @@ The power of each unit is given below.
 ==================  =====  =====  =======
 Unit                 func  shift  capture
 ==================  =====  =====  =======
-Pad ring            29.56  75.35    75.35
-Link receiver (8)    2.91   7.03     7.03
-Link FIFO (8)        4.06  14.87    14.87
-Lane (8)            10.58  38.65    38.65
-Slot allocator       0.69   1.18     1.18
-Completion arrays   19.92  23.77    23.77
-Put engine           3.51  14.59    14.59
-Fragment bank (8)    1.71  13.52    13.52
-Merge                8.74  19.05    19.05
-RS encoder           1.44   1.50     1.50
-Output buffer (2)    1.61   1.44     1.44
-Framer               1.71   1.85     1.85
-SPI slave            0.37   1.38     1.38
-Registers            2.36   2.80     2.80
-Clock control        0.26   0.25     0.25
-Reset synchronizer   0.02   0.02     0.02
-Core level           0.15   0.74     0.74
+Pad ring            29.56  75.35    13.65
+Link receiver (8)    2.91   7.03     1.76
+Link FIFO (8)        4.06  14.87     4.79
+Lane (8)            10.58  38.65     5.82
+Slot allocator       0.69   1.18     0.19
+Completion arrays   19.92  23.77     4.86
+Put engine           3.51  14.59     4.07
+Fragment bank (8)    1.71  13.52     7.27
+Merge                8.74  19.05     3.93
+RS encoder           1.44   1.50     0.34
+Output buffer (2)    1.61   1.44     0.47
+Framer               1.71   1.85     0.44
+SPI slave            0.37   1.38     0.27
+Registers            2.36   2.80     0.54
+Clock control        0.26   0.25     0.15
+Reset synchronizer   0.02   0.02     0.01
+Core level           0.15   0.74     0.20
 ==================  =====  =====  =======
 
 Func power at the workload is 89.60 mW (90.67 mW in route-07), of which
-the clock tree is 33.05 mW and the pads 29.56 mW. Capture comes out equal
-to shift to the last digit: with the same 50% toggle on every free net,
-the two modes differ only in the value that case analysis gives scan_en
-and what it reaches, and that changes no net's activity. The figure is
-therefore an upper bound of the same kind as shift's, not a simulation of
-the capture cycles; a capture-cycle activity from the gate-level bench was
-not computed.
+the clock tree is 33.05 mW and the pads 29.56 mW. The capture patterns are
+given in the following table, from ``capture_power.rpt``. Between 22.6%
+and 25.1% of the 8,305 scan flops change at the capture edges, against the
+50% that the shift bound assumes, and every VCD annotates every pin of the
+Liberty cells (214,935 pin activities for 214,783 cell pins, the rest on
+ports and bond pads).
+
+=====  ==============  =========  ==========  =============
+Seed   Core (VDD, mW)  Pads (mW)  Total (mW)  Flops changed
+=====  ==============  =========  ==========  =============
+1               34.31      15.87       50.18          22.6%
+2               34.56       7.96       42.51          23.1%
+3               35.66      11.92       47.58          24.1%
+4               35.53      17.85       53.38          23.7%
+5               35.69      19.83       55.52          24.3%
+6               36.62      19.83       56.45          25.1%
+7               33.74       4.00       37.74          23.2%
+8               34.82      11.92       46.74          24.7%
+mean            35.12      13.65       48.76          23.8%
+worst           36.62      19.83       56.45          25.1%
+=====  ==============  =========  ==========  =============
+
+The simulation has no cell delays in the combinational cells and 0.1 ns in
+the flops, so glitch power is left out and the combinational figure is low.
+The SRAMs run their behavioural model with random contents, and their
+power is what the typical SRAM Liberty gives. The inputs hold their last
+shift values, the functional clocks are stopped and the resets are high.
+Only the typical corner was run, and the patterns are random, not those of
+a test generator. The pad figure depends on how many out_d pads toggle
+(4.00 to 19.83 mW).

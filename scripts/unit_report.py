@@ -4,6 +4,7 @@
 # ============================================================================
 """Run as: python3 scripts/unit_report.py --db FINAL.odb --netlist SYNTH.v
                --signoff SIGNOFF_DIR --out FOLDER [--threads N]
+               [--capture-activity CAPTURE.vcd ...] [--capture-scope tb/dut]
 
 The flow synthesizes flat, so only registers and hand-placed cells keep a
 hierarchical name. Every other cell is given the unit that most of its
@@ -14,6 +15,7 @@ drives that wire.
 
 import argparse
 import collections
+import glob
 import json
 import os
 import re
@@ -55,6 +57,9 @@ CLOCK_PINS = {"CLK", "A_CLK"}
 # Inputs through which a clock passes: buffers, delay cells and inverters
 # on A, the clock muxes on A0 and A1, the clock gates on CLK
 CLOCK_THROUGH = {"A", "A0", "A1"}
+# Fewest pins that the capture activity must annotate, as a share of the
+# signal pins of the cells with a Liberty model
+MIN_ANNOTATED = 0.99
 NAME_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 
 
@@ -352,15 +357,45 @@ sta::set_path_divider [lindex [exec grep -m1 DIVIDER {spef}] 1]
 read_spef {spef}
 sta::set_path_divider /
 
+proc write_table {{path}} {{
+    set table [open $path w]
+    foreach inst [sta::network_leaf_instances] {{
+        if {{[$inst liberty_cell] eq "NULL"}} continue
+        puts $table [join [list [string map {{\\\\ {{}}}} [get_full_name $inst]] {{*}}[sta::instance_power $inst [sta::cmd_scene]]] \\t]
+    }}
+    close $table
+}}
+
 if {{"{mode}" eq "func"}} {{
     # Board loads and drivers, then the activity of the workload run, which
     # sign-off writes into its own namespace
     source flow/sdc/common.tcl
     namespace eval ::so {{}}
     source {activity}
+    write_table {table}
+}} elseif {{"{mode}" eq "capture"}} {{
+    # Launch and capture cycles at the shift clocks with scan_en low, with
+    # the activity of their gate-level simulation, one table a pattern
+    read_sdc flow/sdc/capture.sdc
+    sta::update_generated_clks
+    set leaf_pins 0
+    foreach inst [sta::network_leaf_instances] {{
+        if {{[$inst liberty_cell] ne "NULL"}} {{
+            incr leaf_pins [llength [get_pins -of_objects $inst]]
+        }}
+    }}
+    puts "Leaf pins $leaf_pins"
+    foreach {{activity table}} {{{captures}}} {{
+        if {{[string match *.saif $activity]}} {{
+            read_saif -scope {scope} $activity
+        }} else {{
+            read_vcd -scope {scope} $activity
+        }}
+        report_activity_annotation -report_unannotated
+        write_table $table
+    }}
 }} else {{
-    # Shift, or the launch and capture cycles of capture mode, which run at
-    # the same shift clocks with scan_en low
+    # Shift at 0.5 transitions a shift-clock cycle
     read_sdc flow/sdc/{mode}.sdc
     sta::update_generated_clks
     set_power_activity -global -activity 0.5 -duty 0.5 -clock [get_clocks shift_clk0]
@@ -379,39 +414,73 @@ if {{"{mode}" eq "func"}} {{
     set_power_activity -pins $held_high -density 0.0 -duty 1.0
     set_power_activity -input_ports [get_ports {{clk_core clk_bx spi_sclk}}] -density 0.0 -duty 0.0
     set_power_activity -input_ports [get_ports {{rst_core_n rst_bx_n rst_spi_n}}] -density 0.0 -duty 1.0
+    write_table {table}
 }}
-
-set table [open {table} w]
-foreach inst [sta::network_leaf_instances] {{
-    if {{[$inst liberty_cell] eq "NULL"}} continue
-    puts $table [join [list [string map {{\\\\ {{}}}} [get_full_name $inst]] {{*}}[sta::instance_power $inst [sta::cmd_scene]]] \\t]
-}}
-close $table
 report_power
 """
 
 
-def power(mode, database, signoff, out_dir, threads):
-    table = os.path.join(out_dir, f"power_{mode}.tsv")
-    script = os.path.join(out_dir, f"power_{mode}.tcl")
-    spef = os.path.join(signoff, "parasitics", f"{CORNER}.spef")
-    activity = os.path.join(signoff, "activity", "activity.tcl")
-    for path in (spef, activity) if mode == "func" else (spef,):
-        if not os.path.isfile(path):
-            raise ReportError(f"no {path}")
-    with open(script, "w") as out:
-        out.write(POWER_TCL.format(threads=threads, database=os.path.abspath(database), spef=os.path.abspath(spef),
-                                   activity=os.path.abspath(activity), mode=mode, table=os.path.abspath(table)))
-    run(["openroad", "-no_init", "-exit", "-threads", str(threads), script],
-        os.path.join(out_dir, f"power_{mode}.log"))
+def annotation(log):
+    """Pins annotated by each capture activity file, and the pins of the Liberty cells."""
+    with open(log) as text:
+        content = text.read()
+    pins = re.findall(r"^Leaf pins (\d+)", content, re.M)
+    annotated = [int(count) for count in re.findall(r"^Annotated (\d+) pin activities", content, re.M)]
+    if len(pins) != 1 or not annotated:
+        raise ReportError(f"no annotation count in {log}")
+    return annotated, int(pins[0])
+
+
+def read_table(path):
     watts = {}
-    with open(table) as text:
+    with open(path) as text:
         for line in text:
             name, internal, switching, leakage, total = line.rstrip("\n").split("\t")
             watts[name] = float(total)
     if not watts:
-        raise ReportError(f"no instance power in {table}")
+        raise ReportError(f"no instance power in {path}")
     return watts
+
+
+def power(mode, database, signoff, out_dir, threads, captures=(), scope=""):
+    """{instance: watts} of one mode. Capture takes the mean over the
+    activity files CAPTURES (VCD, or SAIF by its suffix) of its cycles."""
+    script = os.path.join(out_dir, f"power_{mode}.tcl")
+    log = os.path.join(out_dir, f"power_{mode}.log")
+    spef = os.path.join(signoff, "parasitics", f"{CORNER}.spef")
+    activity = os.path.join(signoff, "activity", "activity.tcl")
+    tables = [os.path.join(out_dir, f"power_{mode}.tsv")]
+    needed = [spef, activity] if mode == "func" else [spef]
+    if mode == "capture":
+        if not captures:
+            raise ReportError("no capture activity, run scripts/capture_power.py or give --capture-activity")
+        tables = [os.path.join(out_dir, f"power_capture_{index}.tsv") for index in range(len(captures))]
+        needed += list(captures)
+    for path in needed:
+        if not os.path.isfile(path):
+            raise ReportError(f"no {path}")
+    for path in tables:
+        if os.path.exists(path):
+            os.remove(path)
+    pairs = " ".join(f"{{{os.path.abspath(path)}}} {{{os.path.abspath(table)}}}"
+                     for path, table in zip(captures, tables))
+    with open(script, "w") as out:
+        out.write(POWER_TCL.format(threads=threads, database=os.path.abspath(database), spef=os.path.abspath(spef),
+                                   activity=os.path.abspath(activity), mode=mode, table=os.path.abspath(tables[0]),
+                                   captures=pairs, scope=scope))
+    run(["openroad", "-no_init", "-exit", "-threads", str(threads), script], log)
+
+    if mode != "capture":
+        return read_table(tables[0])
+    annotated, pins = annotation(log)
+    if len(annotated) != len(captures):
+        raise ReportError(f"{len(annotated)} of {len(captures)} capture activity files were read, see {log}")
+    for path, count in zip(captures, annotated):
+        if count < MIN_ANNOTATED * pins:
+            raise ReportError(f"{path} annotates {count:,} of {pins:,} pins, fewer than {MIN_ANNOTATED:.0%}, "
+                              f"see {log}")
+    patterns = [read_table(table) for table in tables]
+    return {name: sum(watts.get(name, 0.0) for watts in patterns) / len(patterns) for name in patterns[0]}
 
 
 # ============================================================================
@@ -519,6 +588,11 @@ def main():
     parser.add_argument("--out", default="build/units")
     parser.add_argument("--run", default="route-04")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--capture-activity", nargs="+", metavar="FILE",
+                        default=sorted(glob.glob("build/power/capture/seed_*/capture.vcd")),
+                        help="VCD or SAIF files of the capture cycles, one a pattern, default those that "
+                             "scripts/capture_power.py writes")
+    parser.add_argument("--capture-scope", default="tb/dut", help="instance of the chip in those files")
     arguments = parser.parse_args()
 
     if arguments.dump:
@@ -540,7 +614,8 @@ def main():
             cells, nets, die = read_dump(path)
             views[view] = (cells, nets, die, attribute(cells, nets, owners))
 
-        watts = {mode: power(mode, arguments.db, arguments.signoff, arguments.out, arguments.threads)
+        watts = {mode: power(mode, arguments.db, arguments.signoff, arguments.out, arguments.threads,
+                             arguments.capture_activity, arguments.capture_scope)
                  for mode in ("func", "shift", "capture")}
     except (OSError, ReportError, KeyError, ValueError) as error:
         print(f"UNIT REPORT FAIL: {error}")
@@ -548,7 +623,9 @@ def main():
 
     lines = [f"Cells, area and power by unit and group, run {arguments.run}",
              f"synthesized netlist {arguments.netlist}, final database {arguments.db}",
-             f"power at {CORNER} with {arguments.signoff}/parasitics/{CORNER}.spef", ""]
+             f"power at {CORNER} with {arguments.signoff}/parasitics/{CORNER}.spef",
+             f"capture power is the mean over {len(arguments.capture_activity)} simulated patterns: "
+             + " ".join(arguments.capture_activity), ""]
 
     # Cells and area by unit
     synth_cells, _, _, synth_units = views["synth"]
