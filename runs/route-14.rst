@@ -169,9 +169,11 @@ the net of the tree delay cell ahead of the root, a weak driver, which
 now drives two sg13g2_buf_16 inputs. The figure stays 12 ps inside the 0.6
 ns limit, and the fanout stage does not trim the tree again.
 
-``make unit-report RUN_NAME=route-14`` gave runs/units-04.rst, with
-capture-mode power for the first time (217.99 mW at typical with 50%
-toggle, equal to shift's under that assumption).
+``make unit-report RUN_NAME=route-14`` gave runs/units-04.rst. Its
+capture-mode power was first a 50% toggle bound equal to shift's (217.99
+mW at typical). With the activity of ``make capture-power``, eight random
+patterns through the capture cycles of the final netlist, it is 48.76 mW
+(35.12 mW on the core supply).
 
 
 
@@ -195,7 +197,27 @@ GDS stage on one final layout; the stages before them were not run twice
 here. The GDS and the SPEF files are copies of the final layout's files,
 so that their equality there says nothing new. The LEF, Liberty, netlist,
 SDC and chain files are written afresh and carry no time stamp. The SPEF
-files do: OpenROAD's write_spef puts the time of the extraction in their
-``*DATE`` line, so a rebuilt fanout stage gives SPEF files that differ from
-the release's in that line, and the manifest's sha256 of them cannot
-repeat unless the line is masked.
+files carried the time of the extraction in their ``*DATE`` line, so a
+rebuilt fanout stage would have given SPEF files that differ from the
+release's in that line. The hand-off now leaves that line empty (commit
+dea64bd). Written again from route-14's final layout, the views passed
+``make handoff-check`` (7 of 7), the three SPEF files differed from the
+first hand-off only in that line, and every other view kept its sha256.
+runs/route-14-manifest.txt is that second manifest.
+
+
+6. Release bars
+===============
+
+The same layout was judged with the release bars (``signoff run
+signoff/brecon.toml --release -j 3`` with an output folder of its own),
+which took 5,402 s. At a release of over 10,000 cells the tool leaves out
+the kit's extra DRC rules, which the run of section 4 passed, and it
+compares the figures with runs/signoff.csv. Its last lines are::
+
+    PASS  drc          3 of 3 items passed, 4101 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 5393 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS brecon: 30 passed; not applicable: frozen, rebuilt, levels, faults
