@@ -175,4 +175,13 @@ module link_fifo_fresh (
         end
     end
 
+`ifdef FIFO_INVARIANTS
+    // clk_bx past its free first half period
+    always_comb begin
+        if (rd_edges >= 4'd5) begin
+            assert (wr_steps >= 3'd1 && wr_steps <= 3'd3);
+        end
+    end
+`endif
+
 endmodule
