@@ -6,6 +6,10 @@
 // write half sees rst_bx_n alone instead of both resets. Writes and counter
 // pulses stop while the receiver is in reset and for QUIET clk_bx edges
 // after its release, which receiver_quiet.sv shows for brecon_link_rx.
+// With POWER_UP both FIFOs start from any state and both resets rise
+// together after the power-up reset. A copy that is not cleared then can
+// keep a Gray register that disagrees with its pointer, so the check counts
+// the words popped against the words written since the release.
 `ifndef QUIET
 `define QUIET 32
 `endif
@@ -62,6 +66,12 @@ module clear_request_twin (
     logic        mutant_abort;
     logic        power_up;
     logic        quiet;
+`ifdef POWER_UP
+    logic        checked_wr_ready;
+    logic        checked_rd_valid;
+    logic [2:0]  words_written    = '0;
+    logic [2:0]  words_popped     = '0;
+`endif
 
     brecon_link_fifo design (
         .wr_clk          (wr_clk),
@@ -138,6 +148,11 @@ module clear_request_twin (
         if (power_up) begin
             assume (!rst_bx_n && !rst_core_n);
         end
+`ifdef POWER_UP
+        else begin
+            assume (rst_bx_n && rst_core_n);
+        end
+`endif
     end
 
     // Each reset pin holds every level for at least twelve core edges
@@ -213,7 +228,38 @@ module clear_request_twin (
         end
     end
 
-`ifdef DATA_BIT
+`ifdef POWER_UP
+    // ========================================================================
+    //  Words since the release
+    // ========================================================================
+
+`ifdef MUTANT_CHECKED
+    assign checked_wr_ready = mutant_wr_ready;
+    assign checked_rd_valid = mutant_rd_valid;
+`else
+    assign checked_wr_ready = design_wr_ready;
+    assign checked_rd_valid = design_rd_valid;
+`endif
+
+    // Both counts stop at 7, which is past the FIFO depth
+    always_ff @(posedge wr_clk) begin
+        if (!power_up && wr_en && checked_wr_ready && words_written != 3'd7) begin
+            words_written <= words_written + 3'd1;
+        end
+    end
+
+    always_ff @(posedge rd_clk) begin
+        if (!power_up && checked_rd_valid && rd_en && words_popped != 3'd7) begin
+            words_popped <= words_popped + 3'd1;
+        end
+    end
+
+    always_comb begin
+        if (words_written != 3'd7) begin
+            assert (words_popped <= words_written);
+        end
+    end
+`elsif DATA_BIT
     // Every data bit is stored and read under the same control, so bit 0
     // stands for all 32
     always_comb begin
