@@ -180,10 +180,14 @@ second reading of the plan done the same way. No requirement was eased.
        reset runs, and the proof link_fifo_fresh without any overlap rule:
        from any start for one reset (task single), for repeated resets at
        their minimum lengths with the clk_bx edges on the core edges or half
-       a core period after them (tasks aligned and offset), and with
-       releases shorter than the synchronizers (task glitch). The same
-       stimulus finds a stale read in the 1.0 FIFO (task broken, which must
-       fail).
+       a core period after them (tasks aligned and offset), for repeated
+       resets from any start at any phase (task repeated, by k-induction
+       with supporting invariants), and with releases shorter than the
+       synchronizers (task glitch). The same stimulus finds a stale read in
+       the 1.0 FIFO (tasks broken and repeated_broken, which must fail).
+       The proof also checks that each half refuses to write or read until
+       the handshake is at rest, and make fifo-mutants catches 10 of 13
+       mutants of the handshake and shows the other 3 equivalent.
    * - DR-14
      - The shift-clock divider has no defined start, so the first scan_clk
        edge may clock group 1 instead of group 0. The tester then drops

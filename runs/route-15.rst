@@ -1,0 +1,115 @@
+================================================================================
+route-15    Release command from an empty build folder
+================================================================================
+
+1. Runs
+=======
+
+route-15 is ``make signoff``, with nothing on its command line, in a clean
+clone of commit 591061f with an empty build folder. The flow of that
+commit is the flow of release 1.1 (commit a64e50c); only the hand-off's
+SPEF date differs, which no flow stage reads. Three runs before it were
+stopped once their placement was known, as given in the following table.
+
+========  =======  =======  ==============  ======================================
+Run       Commit   Started  Cells mirrored  End
+========  =======  =======  ==============  ======================================
+rel19     f77f8d0  11:30    24,886          stopped in the route stage
+rel20     dea64bd  12:11    24,886          stopped in the clock tree stage
+rel21     66ab352  12:26    24,886          stopped in the clock tree stage
+route-15  591061f  12:41    24,886          in the ECO when the record was written
+========  =======  =======  ==============  ======================================
+
+rel21 ran the mirroring in an OpenROAD session of its own, which commit
+591061f took back (section 2).
+
+
+2. Placement mirroring
+======================
+
+Synthesis, floorplan, scan insertion, grid and global placement repeated
+route-10's results byte for byte in every run (synthesized netlist sha256
+776c448f..., global placement a46ae324...). The placement stage did not.
+route-10 mirrored 24,885 cells at its end (``optimize_mirroring``), and
+route-15 and the three runs before it mirrored 24,886. The two placements
+differ in the orientation of one flop, which written out as DEF is the
+only changed line::
+
+    u_core.gen_link\[3\].u_link_fifo.gen_word\[3\].word\[15\]$_DFF_P_ sg13g2_sdfrbpq_1 + PLACED ( 1292640 1054620 ) FS ;
+    u_core.gen_link\[3\].u_link_fifo.gen_word\[3\].word\[15\]$_DFF_P_ sg13g2_sdfrbpq_1 + PLACED ( 1292640 1054620 ) S ;
+
+The stage was run again by hand in a scratch folder on the same global
+placement, at the same 10 threads, with the database written just ahead of
+the mirroring. That database was byte for byte the same in each run
+(sha256 4c02b8f7...), and the mirroring chose differently between
+sessions, as given in the following table.
+
+==========================================  ========  ======  ======
+Session                                     Runs      24,885  24,886
+==========================================  ========  ======  ======
+place stage under make, route-10            1         1       0
+place stage by hand                         6         4       2
+mirroring alone on the saved database       7         7       0
+place stage under make, clean clone         3         0       3
+mirroring alone under make (rel21)          1         0       1
+==========================================  ========  ======  ======
+
+The choice depends on something in the session that is not in the
+database, so neither the thread count nor the flow's settings decide it,
+and splitting the mirroring off (66ab352) only moved the dependence. With mirroring left out, the
+stage would repeat but the layout would change, so that change needs a
+release run of its own.
+
+
+3. Stages
+=========
+
+Other runs (proofs, simulations and a sign-off run) took two to five of
+the 15 cores beside route-15 for most of its time. Its stages took the
+wall times in the following table.
+
+====================================  ===========  ==========
+Stage                                 Ended        Wall time
+====================================  ===========  ==========
+synthesis                             12:42:21     1 min 23 s
+floorplan, scan, grid                 12:42:43     22 s
+global placement                      12:51:34     8 min 51 s
+placement repair and legalization     12:52:45     1 min 11 s
+clock trees and their repair          13:02:27     9 min 42 s
+global route, repair, full reroute    13:10:11     6 min 33 s
+detailed route, antennas, extraction  14:42:30     1 h 32 min
+====================================  ===========  ==========
+
+The tree stage's figures equal route-10's to the picosecond (func at slow
++0.479 ns after hold repair, every hold at +0.050 ns or better). Global
+routing without overflow read -0.199 ns before its repair, as in route-10,
+and +0.009 ns after it, where route-10 read -0.087 ns. The detailed route
+ended with no router violations.
+
+The routed clock skew (``scripts/clock_skew.py`` ahead of the ECO) is
+given in the following table with route-10's, which the ECO of route-13
+closed by its trims.
+
+=============  ============  ============
+Clock, slow    route-10      route-15
+=============  ============  ============
+clk_core       1.093 ns      0.649 ns
+shift_clk0     0.487 ns      0.438 ns
+shift_clk1     0.477 ns      0.453 ns
+shift_clk2     0.490 ns      0.531 ns
+shift_clk3     0.758 ns      0.491 ns
+=============  ============  ============
+
+The ECO's first trim of the core clock estimated 0.470 ns after it, and its
+first repair read +0.302 ns in func at slow after the electrical repair,
+with hold at +0.056 ns after hold repair.
+
+
+4. Not done
+===========
+
+route-15 had not finished its ECO when this record was written, and the
+work was handed in before its fanout stage, GDS and sign-off. Its layout
+is therefore neither checked nor signed off. Its build folder holds every
+finished stage, so ``make signoff`` in a clone of the same commit with that
+folder as build/ resumes at the first unfinished stage.

@@ -20,7 +20,10 @@ that commit, and it ended in
 
     SIGNOFF PASS brecon: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-with every project check passing. The layout is a GDS with the kit's seal
+with every project check passing. Judged again with the release bars
+(`signoff run signoff/brecon.toml --release`, in a folder of its own), the
+same layout ended in SIGNOFF PASS with 30 passed and its 19 figures equal
+to runs/signoff.csv. The layout is a GDS with the kit's seal
 ring and the project's metal, Activ and GatPoly fill on the 5,293 x 1,500
 um outline frozen at RTL freeze. route-14's build folder was that of
 route-13, so the content stamps kept route-10's stages up to the route
@@ -31,9 +34,20 @@ The hand-off manifest of the release (size and sha256 of every view, the
 source database and the commit) is runs/route-14-manifest.txt. A GDS
 rebuilt from route-14's final layout with the GDS stage's commands was
 byte for byte the release GDS, and the hand-off views written a second
-time into another folder were byte for byte the same. The SPEF views carry
-the time of their extraction in their `*DATE` line, so SPEF files from a
-rebuilt layout differ from the release's in that line.
+time were byte for byte the same. The SPEF views are written with an
+empty `*DATE` line, so that they repeat too.
+
+`make signoff` from an empty build folder does not rebuild route-14's
+layout exactly. Four runs of it in clean clones (runs/route-15.rst)
+repeated route-10's synthesis, floorplan, scan insertion, grid and global
+placement byte for byte, and then the placement stage's
+`optimize_mirroring` mirrored 24,886 cells where route-10 had mirrored
+24,885: one link FIFO word flop was placed flipped. The legalized database
+ahead of the mirroring was byte for byte the same in every run, and the
+outcome changed between OpenROAD sessions on that same database (by hand,
+11 of 13 sessions gave 24,885, and under make all four gave 24,886). Every stage after it starts from the
+flipped flop, so the release command gives a layout that differs from
+route-14's in its details, and that layout must be signed off on its own.
 
 **Release 1.0 is commit e3a3868, signed off.** Its release run, route-07,
 ran the whole flow from an empty build folder in a clean checkout of that
@@ -95,29 +109,49 @@ route-13 closed the ECO at 0.507 ns of skew, +0.373 ns func setup and
 +0.027 ns worst hold; its sign-off failed only the fanout of the SPI clock
 root, and was stopped in its DRC deck once route-14 had reached sign-off.
 
+Since the release commit, the project has gained the following. None of
+it changes the RTL or a flow stage, so route-14's layout is the layout of
+every later commit too, as long as the build keeps its stages.
+
+* The proof task repeated of link_fifo_fresh starts the link FIFO in any
+  state and the two clocks at any phase, and after the power-up reset lets
+  rst_core_n and rst_bx_n fall and rise in any order, with any overlap or
+  none, each holding every level for at least twelve core edges. It shows
+  that no word is delivered unless it was written since the last clear,
+  with every other check of link_fifo_written.sv. It is proven by
+  k-induction over 40 steps (smtbmc with Yices, 6 to 9 s) with supporting
+  invariants (formal/link_fifo_invariants.sv) that are asserted and proven
+  in the same run, and it assumes nothing beyond the stimulus of the other
+  tasks. Run by hand, the same proof also passed with Z3 (2 min 37 s) and
+  with abc pdr (7 min 10 s). Task repeated_broken runs the same stimulus on
+  the link FIFO of release 1.0 and fails at step 82. Both are in `make
+  formal`, so `make formal-free` is gone.
+* Capture-mode power comes from a gate-level simulation of the capture
+  cycles on the final netlist (`make capture-power`): 48.76 mW at the
+  typical corner, 35.12 mW of it on the core supply, as the mean of eight
+  random patterns (runs/units-04.rst). The 50% toggle bound gave 217.99 mW.
+* The proof checks what section 5.3 of the specification says of the
+  handshake: each half refuses to write or read while it sees a reset or
+  while the handshake is not at rest, and the request and acknowledge
+  follow their rules. `make fifo-mutants`, 13 hand-written mutants of the
+  handshake, now catches 10 and shows the other 3 equivalent at every port
+  (clear_on_held, pending_without_held, toggle_clear_on_both), where 2 had
+  survived and 2 were undecided.
+* The hand-off writes the SPEF views with an empty `*DATE` line.
+
 What stays open for 1.1:
 
-* No run of `make signoff` from an empty build folder at commit a64e50c
-  has been made. route-14 took the stages up to the route from route-10
-  (commit b9cfbca) and the ECO from route-13 (commit 91ddde1), whose
-  inputs are the same by content, so the flow of 1.1 has not been timed
-  end to end on one machine.
+* The release command does not repeat route-14's layout, as described
+  above. route-15, `make signoff` from an empty build folder at commit
+  591061f, took the other placement and was still running when this was
+  written (runs/route-15.rst). Its layout has not been signed off.
 * The fanout split made the SPI clock branch later: shift_clk3 at slow went
   from 0.507 ns of skew after the ECO to 0.588 ns, 12 ps inside the limit,
   because the copy's input pin loads the tree delay cell that drives the
   root. The stage does not trim the tree again after its split.
-* Capture-mode power is a bound at 50% toggle on every free net and
-  equals shift's (runs/units-04.rst); the capture cycles were not
-  simulated for their own activity.
-* route-14 was not judged a second time with the release bars (`signoff
-  run signoff/brecon.toml --release`), as route-07 was for 1.0.
-* The SPEF views carry the time of their extraction, so a rebuild cannot
-  repeat their sha256 in the manifest unless that line is masked.
-* The proof task repeated of link_fifo_fresh (any start, any phase) was not
-  decided by pdr in 60 minutes. It runs alone as `make formal-free` and is
-  no pass. The tasks single, aligned, offset and glitch cover the same
-  resets from a known start at the two phases and from any start for one
-  reset.
+* Capture-mode power leaves out glitches (the simulation has no delays in
+  the combinational cells), was run at the typical corner only, and uses
+  random patterns rather than those of a test generator.
 * Mutant 16 of sign-off's draw (a link FIFO word gate's scan enable stuck
   low) still survives sign-off's mutant check, which runs only the bench,
   and the bench may not reach inside the design. The proof
@@ -125,20 +159,16 @@ What stays open for 1.1:
   the 104 clock gates has its scan enable high and passes every clock
   edge, and its tasks stuck and word_gate fail on that mutation. Mutant
   102 (the core reset's term of the write half's both-resets view
-  inverted) survives and is not decided: formal/clear_request_twin.sby
-  shows it changes rd_in_reset for one core cycle after a power-up reset,
-  and its tasks control and data, which would show the ports unchanged,
-  did not finish in 20 minutes.
-* `make fifo-mutants` runs 13 hand-written mutants of the clear handshake
-  against the proof and a twin comparison of every output. 9 are caught or
-  shown equivalent from a cleared start, and 4 stay listed, so it exits 1.
-  Two survive: rd_in_reset falls one core cycle early at the end of a
-  clear (read_open_on_ack), and wr_ready returns a little earlier after a
-  clear (pending_without_ack). The specification gives no cycle count for
-  either, so no check was added. Two are undecided after 1,800 s
-  (clear_on_request, pending_without_held). The proof's flops are ideal,
-  so a change that only removes margin against a synchronizer that
-  resolves late cannot show there.
+  inverted) also survives sign-off's check, because the bench starts every
+  flop at zero. From a random start, with both resets released together,
+  the mutated FIFO is never cleared and delivers words that were never
+  written: `make reset-random` on a mutated copy failed 16 of 20 runs, the
+  link_fifo_fresh proof fails on it in tasks aligned and offset, and task
+  start_mutant of formal/clear_request_twin.sby fails while task start
+  passes on the design.
+* The proof's flops are ideal, so a change to the link FIFO that only
+  removes margin against a synchronizer that resolves late cannot show
+  there.
 * The reset_all sweep checks the outputs only. On the 1.0 FIFO, 7 of the 36
   reset pairs that let a stale word out gave only an old trailer, which the
   lane drops by design, so the sweep flagged 29.
@@ -163,7 +193,7 @@ runs/route-07.rst.
 | Reset runs from random flop states | pass | 20 of 20 (4 runs, seeds 1, 2, 3, 7, 11) | make reset-random, CI at a64e50c | met |
 | Reset overlap sweep | no unwritten word leaves a link FIFO | 0 failures over the sweep (a 4 ns gap to 78 ns of overlap in 2 ns steps, at three clk_bx phases) | bench run reset_all, sign-off bench, route-14 | met |
 | Line and branch coverage | 90% | passed, 3 of 3 items | sign-off coverage, route-14 | met |
-| Mutants caught | 26 of 30, 14 of 20 | passed; survivors 0, 16, 95, 98 and 102, of which 0 and 98 are proved to make no difference at the ports (link_rx_window, put_port_enable), 95 is caught by the arbitration proof (put_round_robin), 16 (a link FIFO word gate's scan enable stuck low) is caught by clock_gates_open, and 102 is not decided | sign-off mutants, route-14; make formal | met |
+| Mutants caught | 26 of 30, 14 of 20 | passed; survivors 0, 16, 95, 98 and 102, of which 0 and 98 are proved to make no difference at the ports (link_rx_window, put_port_enable), 95 is caught by the arbitration proof (put_round_robin), 16 (a link FIFO word gate's scan enable stuck low) is caught by clock_gates_open, and 102 by the link FIFO proof and the random-start reset runs | sign-off mutants, route-14; make formal; make reset-random on a mutated copy | met |
 | Cells | about 43,300 synthesized (plan as revised) | 43,444 synthesized, 63,356 placed with tree, repair and clones | runs/units-04.rst, route-14 | met |
 | Die outline | at most 1,500 um high, 7,939,500 um2 | 5,293 x 1,500 um, 7,939,500 um2 | sign-off goals, route-14 | met |
 | Setup, func, slow corner | 0 ns | +0.373 ns (typical +1.331, fast +1.353) | sign-off slack, route-14 | met |
@@ -216,27 +246,28 @@ of its inputs changes.
 | `make gds` | final database, stream, seal ring, metal, Activ and GatPoly fill |
 | `make signoff` | everything above from a clean checkout, `signoff run`, then the project's checks |
 
-`make signoff` takes several hours, most of it in global and detailed
-routing and the DRC deck, so a release run must be planned. Its stages took
-these wall times on route-08 (15 cores, flow at 10 threads): synthesis to
-the grid 2 minutes, global placement 7, placement repair 1, and clock trees
-and their repair 9. Global routing with its repair and the full route
-after it took 7 minutes in route-10 and 16 in route-09. Detailed routing
-took 2 hours and the ECO's two rounds another 2 in route-09, which ran
-beside route-10 with 10 threads each on the 15 cores, and about an hour
-and half an hour in earlier runs of the 1.0 layout, whose records give no
-exact times. In route-14 the fanout stage took 27 minutes (25 of them in
-the detailed route of its three nets) and the final database and GDS 5. The
+`make signoff` takes several hours, most of it in detailed routing, the
+ECO and the DRC deck, so a release run must be planned. In route-15, from
+an empty build folder with the flow at 10 threads and a few other jobs on
+the 15 cores, synthesis to the grid took 2 minutes, global placement 9,
+placement repair 1, the clock trees and their repair 10, global routing
+with its repair and full reroute 7, and detailed routing with antenna
+repair and extraction 1 hour 32 minutes (runs/route-15.rst). Detailed
+routing took 2 hours 48 minutes in route-10, which shared the cores with
+another run. The ECO's two rounds took 1 hour 52 minutes in route-13, the
+fanout stage 27 minutes and the final database and GDS 5 in route-14. The
 DRC deck with every rule took 6,360 s in route-07, 13,874 s when the 1.0
 layout was rebuilt on a second machine of the same kind, and 11,642 s in
 route-14 (on this machine, with other runs beside it for part of the
 time), so between 1.8 and 3.9 hours. Its first extra-rule part runs flat
 on one thread, most of it in one rule (Act.c) whose checks grow with the
 length of the rows' Activ tap strips. The whole sign-off run took about
-3.5 hours in route-14 and the project's checks after it about 20 minutes.
-The whole of `make signoff` from an empty build folder has not been timed
-end to end on one machine; the sum of the stage times above gives about 5
-to 9 hours. Each project check also runs alone as `make check-NAME`, with NAME
+3.5 hours in route-14 and the project's checks after it about 20 minutes,
+and with the release bars, which leave out the extra rules, 1.5 hours.
+No run of `make signoff` from an empty build folder has reached its end in
+one session yet. The sum of the stage times above gives about 4.5 hours
+before sign-off and 7 to 9 hours in all on one machine of this kind.
+Each project check also runs alone as `make check-NAME`, with NAME
 one of clock_skew, hold_area, chains, tm2_spacing, floorplan, scan_shift,
 reset_x, scan_enable, ir_drop and out_link (the last reads the sign-off
 run's timing tables). `make reset-random` repeats the reset runs from
@@ -247,15 +278,19 @@ registers of different shift groups in shift and capture.
 `make formal` runs the proofs beside the testbench in `formal/`, each with a
 check task on a broken design or stimulus that must fail. The link FIFO
 proof holds for every order and overlap of rst_core_n and rst_bx_n at their
-minimum lengths, its cover tasks reach a delivered word after each kind of
-reset, and its task broken runs the same resets on the link FIFO of release
-1.0, which must fail. clock_gates_open shows every clock gate open in shift.
-Its longest tasks took 12 minutes (link_fifo_fresh single) and 9 minutes
-(put_port_enable) when run beside the flow, and every other task under 3.
-`make formal-free` and `make fifo-mutants` run the undecided task and the
-hand-written mutants, outside CI.
-`make scan-defs` traces the scan chains through the final database, and
-`make unit-report` tables cells, area and power by unit in func, shift and capture (runs/units-04.rst for route-14, runs/units-03.rst for route-07).
+minimum lengths, from any start state and at any clock phase, its cover
+tasks reach a delivered word after each kind of reset, and its tasks broken
+and repeated_broken run the same resets on the link FIFO of release 1.0,
+which must fail. clock_gates_open shows every clock gate open in shift.
+The ten tasks of link_fifo_fresh took 7 min 11 s at three at a time beside
+the flow, the longest being glitch; put_port_enable took 9 minutes in an
+earlier run beside the flow, and every other task under 3. `make
+fifo-mutants` runs the hand-written mutants of the link FIFO's clear
+handshake, outside CI. `make scan-defs` traces the scan chains through the
+final database. `make capture-power` simulates the capture cycles of the
+final netlist (about 25 minutes for eight patterns), and `make unit-report`
+then tables cells, area and power by unit in func, shift and capture
+(runs/units-04.rst for route-14, runs/units-03.rst for route-07).
 
 The project needs these tools on the path: `signoff` (the sign-off command,
 required), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog,
