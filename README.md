@@ -230,8 +230,11 @@ It runs `signoff run signoff/brecon.toml --only lock,design,bench,mutants,covera
 the model tests, the reset runs from random flop states, `make formal` with
 three proofs at a time, and the flow from synthesis through global placement with
 the timing, floorplan and scan checks and `signoff run --early` on the placed
-database. `make model` runs the Murphi models of the slot protocol (outside
-CI). Build results go to `build/`, which may be a link to a cache folder.
+database. With THREADS=4 and an empty HOME, `.ci/run` took 55 minutes on
+this machine beside a flow run at 10 threads, `make formal` 28 minutes of
+it, most of that in task glitch of link_fifo_fresh. `make model` runs the
+Murphi models of the slot protocol (outside CI). Build results go to
+`build/`, which may be a link to a cache folder.
 
 The back end runs by stage, and each stage is redone only when the content
 of its inputs changes.
