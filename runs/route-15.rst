@@ -17,7 +17,7 @@ Run       Commit   Started  Cells mirrored  End
 rel19     f77f8d0  11:30    24,886          stopped in the route stage
 rel20     dea64bd  12:11    24,886          stopped in the clock tree stage
 rel21     66ab352  12:26    24,886          stopped in the clock tree stage
-route-15  591061f  12:41    24,886          in the ECO when the record was written
+route-15  591061f  12:41    24,886          in sign-off when the work landed
 ========  =======  =======  ==============  ======================================
 
 rel21 ran the mirroring in an OpenROAD session of its own, which commit
@@ -100,16 +100,35 @@ shift_clk2     0.490 ns      0.531 ns
 shift_clk3     0.758 ns      0.491 ns
 =============  ============  ============
 
-The ECO's first trim of the core clock estimated 0.470 ns after it, and its
-first repair read +0.302 ns in func at slow after the electrical repair,
-with hold at +0.056 ns after hold repair.
+The ECO (two rounds, 14:45 to 15:58, 1 hour 14 minutes) closed every mode
+and corner. Its figures are given in the following table with route-13's,
+the ECO that route-14 took over.
+
+===============  ==================  ==================
+After the ECO    route-13            route-15
+===============  ==================  ==================
+func slow        +0.373 / +0.094 ns  +0.311 / +0.090 ns
+func fast        +1.352 / +0.027 ns  +1.460 / +0.050 ns
+shift slow       +2.080 / +0.108 ns  +2.269 / +0.034 ns
+shift fast       +6.779 / +0.027 ns  +6.923 / +0.050 ns
+capture slow     +1.879 / +0.090 ns  +2.137 / +0.034 ns
+capture fast     +6.731 / +0.027 ns  +6.799 / +0.050 ns
+===============  ==================  ==================
+
+Each cell gives setup and hold slack from the flow's own session for that
+mode and corner. On the ECO's database and extraction,
+``scripts/clock_skew.py`` read 0.459 ns for clk_core and 0.468 ns for the
+worst shift group (shift_clk2) at slow, against 0.507 ns for both in
+route-13, and ``scripts/hold_area.py`` counted 960 hold buffers, 1.39% of
+the standard-cell area. The fanout stage then found the same SPI clock
+root with 16 loads as in route-14 and cloned it once.
 
 
 4. Not done
 ===========
 
-route-15 had not finished its ECO when this record was written, and the
-work was handed in before its fanout stage, GDS and sign-off. Its layout
-is therefore neither checked nor signed off. Its build folder holds every
-finished stage, so ``make signoff`` in a clone of the same commit with that
-folder as build/ resumes at the first unfinished stage.
+route-15 had not finished when this record was written, and the work was
+handed in before its sign-off had ended. Its layout is therefore not
+signed off. Its build folder holds every finished stage, so ``make
+signoff`` in a clone of the same commit with that folder as build/
+resumes at the first unfinished stage.
