@@ -124,11 +124,59 @@ the standard-cell area. The fanout stage then found the same SPI clock
 root with 16 loads as in route-14 and cloned it once.
 
 
-4. Not done
+4. Sign-off, as far as it ran
+=============================
+
+The GDS was written at 16:26 and ``make signoff`` went on into ``signoff
+run signoff/brecon.toml -j 10 --record``. When the work was handed in,
+every check had passed except LVS and the DRC deck, which were still
+running, and the goals and record checks, which come after them. The
+lines of the checks that had ended are these::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 16 s
+    PASS  structure    6 of 6 items passed, 63 s
+    PASS  placement    3 of 3 items passed, 64 s
+    PASS  antenna      1 of 1 items passed, 140 s
+    PASS  crossings    12 of 12 items passed, 205 s
+    PASS  equiv        6 of 6 items passed, 236 s
+    PASS  grid         11 of 11 items passed, 260 s
+    PASS  bench        18 of 18 items passed, 270 s
+    PASS  parasitics   3 of 3 items passed, 320 s
+    PASS  electrical   28 of 28 items passed, 322 s
+    PASS  slack        63 of 63 items passed, 328 s
+    PASS  corners      15 of 15 items passed, 328 s
+    PASS  macros       11 of 11 items passed, 333 s
+    PASS  coverage     3 of 3 items passed, 467 s
+    PASS  clocks       39 of 39 items passed, 846 s
+    PASS  exceptions   3 of 3 items passed, 848 s
+    PASS  constrained  26 of 26 items passed, 852 s
+    PASS  sdc          32 of 32 items passed, 853 s
+    PASS  routing      6 of 6 items passed, 952 s
+    PASS  power        5 of 5 items passed, 961 s
+    PASS  gatesim      24 of 24 items passed, 984 s
+    PASS  ir           2 of 2 items passed, 1143 s
+    PASS  mutants      2 of 2 items passed, 1372 s
+    PASS  rtl          6 of 6 items passed, 1372 s
+
+Sign-off's worst slack in each mode and corner, read from its timing
+tables, is given in the following table as setup and hold.
+
+========  ===================  ===================  ===================
+Mode      slow                 typical              fast
+========  ===================  ===================  ===================
+func      +0.311 / +0.090 ns   +1.472 / +0.077 ns   +1.460 / +0.050 ns
+shift     +2.269 / +0.034 ns   +5.298 / +0.051 ns   +6.923 / +0.022 ns
+capture   +2.137 / +0.034 ns   +5.246 / +0.051 ns   +6.799 / +0.022 ns
+========  ===================  ===================  ===================
+
+
+5. Not done
 ===========
 
-route-15 had not finished when this record was written, and the work was
-handed in before its sign-off had ended. Its layout is therefore not
-signed off. Its build folder holds every finished stage, so ``make
-signoff`` in a clone of the same commit with that folder as build/
-resumes at the first unfinished stage.
+route-15 has no verdict, since LVS, the DRC deck, the goals and the record
+had not ended, and the project's own checks, which ``make signoff`` runs
+after sign-off, had not started. Its layout is therefore not signed off.
+Its build folder holds every finished stage, so ``make signoff`` in a clone
+of the same commit with that folder as build/ starts again at sign-off.

@@ -143,8 +143,14 @@ What stays open for 1.1:
 
 * The release command does not repeat route-14's layout, as described
   above. route-15, `make signoff` from an empty build folder at commit
-  591061f, took the other placement and was still running when this was
-  written (runs/route-15.rst). Its layout has not been signed off.
+  591061f, took the other placement and reached sign-off in 3 hours 45
+  minutes. Its ECO closed at +0.311 ns func setup at slow, +0.022 ns worst
+  hold (shift and capture at fast) and 0.459 ns of core clock skew, and
+  26 sign-off checks had passed, slack, electrical and IR drop among them,
+  when the work was handed in with LVS and the DRC deck still running
+  (runs/route-15.rst). Its layout has no verdict and is not signed off.
+  A flow that repeats exactly would need the mirroring left out or made
+  independent of the session, and then a release run of its own.
 * The fanout split made the SPI clock branch later: shift_clk3 at slow went
   from 0.507 ns of skew after the ECO to 0.588 ns, 12 ps inside the limit,
   because the copy's input pin loads the tree delay cell that drives the
@@ -254,22 +260,24 @@ ECO and the DRC deck, so a release run must be planned. In route-15, from
 an empty build folder with the flow at 10 threads and a few other jobs on
 the 15 cores, synthesis to the grid took 2 minutes, global placement 9,
 placement repair 1, the clock trees and their repair 10, global routing
-with its repair and full reroute 7, and detailed routing with antenna
-repair and extraction 1 hour 32 minutes (runs/route-15.rst). Detailed
-routing took 2 hours 48 minutes in route-10, which shared the cores with
-another run. The ECO's two rounds took 1 hour 52 minutes in route-13, the
-fanout stage 27 minutes and the final database and GDS 5 in route-14. The
-DRC deck with every rule took 6,360 s in route-07, 13,874 s when the 1.0
-layout was rebuilt on a second machine of the same kind, and 11,642 s in
-route-14 (on this machine, with other runs beside it for part of the
-time), so between 1.8 and 3.9 hours. Its first extra-rule part runs flat
-on one thread, most of it in one rule (Act.c) whose checks grow with the
-length of the rows' Activ tap strips. The whole sign-off run took about
-3.5 hours in route-14 and the project's checks after it about 20 minutes,
-and with the release bars, which leave out the extra rules, 1.5 hours.
-No run of `make signoff` from an empty build folder has reached its end in
-one session yet. The sum of the stage times above gives about 4.5 hours
-before sign-off and 7 to 9 hours in all on one machine of this kind.
+with its repair and full reroute 7, detailed routing with antenna repair
+and extraction 1 hour 32 minutes, the ECO's two rounds 1 hour 14 minutes,
+and the fanout stage with the final database and GDS 28 minutes, so
+sign-off began 3 hours 45 minutes after the start (runs/route-15.rst).
+Detailed routing took 2 hours 48 minutes in route-10 and the ECO 1 hour 52
+minutes in route-13, each with another run on the cores. The DRC deck with
+every rule took 6,360 s in route-07, 13,874 s when the 1.0 layout was
+rebuilt on a second machine of the same kind, and 11,642 s in route-14 (on
+this machine, with other runs beside it for part of the time), so between
+1.8 and 3.9 hours. Its first extra-rule part runs flat on one thread, most
+of it in one rule (Act.c) whose checks grow with the length of the rows'
+Activ tap strips. The whole sign-off run took about 3.5 hours in route-14
+and the project's checks after it about 20 minutes, and with the release
+bars, which leave out the extra rules, 1.5 hours. In route-15 every
+sign-off check but LVS and the deck had ended 23 minutes after sign-off
+began. No run of `make signoff` from an empty build folder has reached its
+end in one session yet. The times above give about 6 to 8.5 hours in all
+on one machine of this kind.
 Each project check also runs alone as `make check-NAME`, with NAME
 one of clock_skew, hold_area, chains, tm2_spacing, floorplan, scan_shift,
 reset_x, scan_enable, ir_drop and out_link (the last reads the sign-off
