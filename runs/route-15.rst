@@ -129,8 +129,8 @@ root with 16 loads as in route-14 and cloned it once.
 
 The GDS was written at 16:26 and ``make signoff`` went on into ``signoff
 run signoff/brecon.toml -j 10 --record``. When the work was handed in,
-every check had passed except LVS and the DRC deck, which were still
-running, and the goals and record checks, which come after them. The
+every check had passed except the DRC deck, which was still running, and
+the goals and record checks, which come after it. The
 lines of the checks that had ended are these::
 
     PASS  lock         2 of 2 items passed, 0 s
@@ -159,6 +159,7 @@ lines of the checks that had ended are these::
     PASS  ir           2 of 2 items passed, 1143 s
     PASS  mutants      2 of 2 items passed, 1372 s
     PASS  rtl          6 of 6 items passed, 1372 s
+    PASS  lvs          25 of 25 items passed, 1784 s
 
 Sign-off's worst slack in each mode and corner, read from its timing
 tables, is given in the following table as setup and hold.
@@ -175,8 +176,8 @@ capture   +2.137 / +0.034 ns   +5.246 / +0.051 ns   +6.799 / +0.022 ns
 5. Not done
 ===========
 
-route-15 has no verdict, since LVS, the DRC deck, the goals and the record
-had not ended, and the project's own checks, which ``make signoff`` runs
+route-15 has no verdict, since the DRC deck, the goals and the record had
+not ended, and the project's own checks, which ``make signoff`` runs
 after sign-off, had not started. Its layout is therefore not signed off.
 Its build folder holds every finished stage, so ``make signoff`` in a clone
 of the same commit with that folder as build/ starts again at sign-off.

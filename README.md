@@ -146,8 +146,8 @@ What stays open for 1.1:
   591061f, took the other placement and reached sign-off in 3 hours 45
   minutes. Its ECO closed at +0.311 ns func setup at slow, +0.022 ns worst
   hold (shift and capture at fast) and 0.459 ns of core clock skew, and
-  26 sign-off checks had passed, slack, electrical and IR drop among them,
-  when the work was handed in with LVS and the DRC deck still running
+  27 sign-off checks had passed, slack, electrical, IR drop and LVS among
+  them, when the work was handed in with the DRC deck still running
   (runs/route-15.rst). Its layout has no verdict and is not signed off.
   A flow that repeats exactly would need the mirroring left out or made
   independent of the session, and then a release run of its own.
@@ -275,7 +275,7 @@ Activ tap strips. The whole sign-off run took about 3.5 hours in route-14
 and the project's checks after it about 20 minutes, and with the release
 bars, which leave out the extra rules, 1.5 hours. In route-15 every
 sign-off check but LVS and the deck had ended 23 minutes after sign-off
-began. No run of `make signoff` from an empty build folder has reached its
+began, and LVS after 30. No run of `make signoff` from an empty build folder has reached its
 end in one session yet. The times above give about 6 to 8.5 hours in all
 on one machine of this kind.
 Each project check also runs alone as `make check-NAME`, with NAME
