@@ -61,11 +61,27 @@ $(FLOW)/route/global.odb: $(FLOW)/route/global.sha
 
 # Fill cells, detailed route and extraction
 $(FLOW)/route/inputs.sha: $(FLOW)/route/global.odb FORCE
-	@$(STAMP) $@ $(BACKEND_TCL) flow/route.tcl flow/extract.tcl $(SDC) $(FLOW)/route/global.odb
+	@$(STAMP) $@ $(BACKEND_TCL) flow/route.tcl flow/extract.tcl flow/stage_timing.tcl $(SDC) $(FLOW)/route/global.odb
 
+# Worst setup and hold of a stage's database in each mode and corner, one
+# session each, all at once at two threads
+define stage_reports
+	for step in $(ECO_STEPS); do \
+	  STAGE=$(1) MODE=$${step%_*} CORNER=$${step#*_} REPORT_THREADS=2 \
+	    $(BACKEND) -log $(FLOW)/$(1)/report_$$step.log flow/stage_timing.tcl > /dev/null & \
+	done; \
+	wait
+	grep -h '^stage' $(addprefix $(FLOW)/$(1)/report_,$(addsuffix .log,$(ECO_STEPS)))
+	test $$(cat $(addprefix $(FLOW)/$(1)/report_,$(addsuffix .log,$(ECO_STEPS))) | grep -c '^stage') -eq $(words $(ECO_STEPS))
+endef
+
+# The stage's slack lines come from one session for each mode and corner,
+# as sign-off times it: with two corners in one session the forwarded
+# output clock reads about 4 ns short.
 $(FLOW)/route/brecon.odb: $(FLOW)/route/inputs.sha
 	$(BACKEND) -log $(FLOW)/route/route.log flow/route.tcl > /dev/null
 	grep -E 'DRT-0199' $(FLOW)/route/route.log | tail -3
+	$(call stage_reports,route)
 	-$(PYTHON) scripts/clock_skew.py $@ --spef '$(FLOW)/route/brecon.{corner}.spef' \
 	  --threads 1 --out $(FLOW)/route/clock_skew.rpt
 
@@ -135,34 +151,21 @@ $(FLOW)/eco/brecon.odb: $(FLOW)/eco/inputs.sha
 	wait
 	grep -h '^slack' $(addprefix $(FLOW)/eco/report_,$(addsuffix .log,$(ECO_STEPS)))
 
-# Buffers over the fanout limit split on the ECO's database, their nets
-# routed and the whole database extracted again. The ECO keeps clock nets
-# as the tree builder left them, and in route-10 the builder's SPI clock
-# root drove 16 buffers. With nothing over the limit, the ECO's files pass
+# The fanout limit of 8, checked on the ECO's database. The tree stage
+# builds the clock trees within it, and the repairs keep data nets within
+# it, so a net over the limit here stops the flow. The ECO's files pass
 # through unchanged.
 $(FLOW)/fanout/inputs.sha: $(FLOW)/eco/brecon.odb FORCE
-	@$(STAMP) $@ $(BACKEND_TCL) flow/fanout.tcl flow/fanout_route.tcl flow/extract.tcl flow/stage_timing.tcl \
+	@$(STAMP) $@ $(BACKEND_TCL) flow/fanout.tcl flow/clock_fanout.tcl flow/extract.tcl flow/stage_timing.tcl \
 	  $(FLOW)/eco/brecon.odb
 
 $(FLOW)/fanout/brecon.odb: $(FLOW)/fanout/inputs.sha
-	FANOUT_INPUT=eco/brecon.odb FANOUT_OUTPUT=fanout/edit.odb \
-	  $(BACKEND) -log $(FLOW)/fanout/edit.log flow/fanout.tcl > /dev/null
-	grep '^fanout' $(FLOW)/fanout/edit.log
-	if grep -q '^fanout: 0 copies' $(FLOW)/fanout/edit.log; then \
-	  for file in def spef slow.spef typ.spef fast.spef odb; do \
-	    cp $(FLOW)/eco/brecon.$$file $(FLOW)/fanout/brecon.$$file; \
-	  done; \
-	else \
-	  $(BACKEND) -log $(FLOW)/fanout/route.log flow/fanout_route.tcl > /dev/null && \
-	  grep -E 'DRT-0199' $(FLOW)/fanout/route.log | tail -2; \
-	fi
-	for step in $(ECO_STEPS); do \
-	  STAGE=fanout MODE=$${step%_*} CORNER=$${step#*_} REPORT_THREADS=2 \
-	    $(BACKEND) -log $(FLOW)/fanout/report_$$step.log flow/stage_timing.tcl > /dev/null & \
-	done; \
-	wait
-	grep -h '^stage' $(addprefix $(FLOW)/fanout/report_,$(addsuffix .log,$(ECO_STEPS)))
-	test $$(cat $(addprefix $(FLOW)/fanout/report_,$(addsuffix .log,$(ECO_STEPS))) | grep -c '^stage') -eq $(words $(ECO_STEPS))
+	FANOUT_INPUT=eco/brecon.odb $(BACKEND) -log $(FLOW)/fanout/check.log flow/fanout.tcl > /dev/null; \
+	  status=$$?; grep '^fanout' $(FLOW)/fanout/check.log; exit $$status
+	for file in def spef slow.spef typ.spef fast.spef odb; do \
+	  cp $(FLOW)/eco/brecon.$$file $(FLOW)/fanout/brecon.$$file; \
+	done
+	$(call stage_reports,fanout)
 
 $(FLOW)/final/inputs.sha: $(FLOW)/fanout/brecon.odb FORCE
 	@$(STAMP) $@ $(BACKEND_TCL) flow/finish.tcl $(FLOW)/fanout/brecon.odb
@@ -265,6 +268,24 @@ group-hold:
 	test $$(wc -l < $(FLOW)/group_hold.txt) -eq 48
 
 # ============================================================================
+#  Stage digests
+# ============================================================================
+
+# sha256 of what each stage hands on, for the run record, so that two runs
+# can be compared stage by stage: make stage-digests-compare OTHER=FILE
+# [THROUGH=STAGE] fails at the first stage whose files differ. It reads
+# the files as they stand and rebuilds none.
+.PHONY: stage-digests stage-digests-compare
+
+stage-digests:
+	test -f $(FLOW)/synth/brecon.v
+	$(PYTHON) scripts/stage_digests.py write $(FLOW) $(FLOW)/stage_digests.txt
+
+stage-digests-compare:
+	test -n "$(OTHER)"
+	$(PYTHON) scripts/stage_digests.py compare $(FLOW)/stage_digests.txt $(OTHER) $(if $(THROUGH),--through $(THROUGH))
+
+# ============================================================================
 #  Sign-off
 # ============================================================================
 
@@ -276,6 +297,7 @@ SIGNOFF_ARGS ?= --record
 # only by a row of signoff/pending under its key; sign-off reads its own
 # rows (NAME:CHECK) itself.
 signoff: $(FLOW)/final/brecon.gds
+	$(MAKE) --no-print-directory stage-digests > /dev/null
 	status=0; \
 	signoff run signoff/brecon.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \

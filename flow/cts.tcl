@@ -5,6 +5,7 @@
 source flow/setup.tcl
 source flow/common.tcl
 source flow/backend.tcl
+source flow/clock_fanout.tcl
 set_thread_count $threads
 
 read_corner_views {slow fast}
@@ -54,6 +55,22 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 set_propagated_clock [all_clocks]
+
+# A root whose H-tree levels above the leaves got no buffers drives every
+# leaf buffer (the SPI clock's 16 in route-15). Each buffer over the fanout
+# limit is cloned here, before anything is timed on the tree.
+set tree_clones 0
+foreach net [nets_over_fanout $block] {
+    set driver [net_driver $net]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" ||
+        ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    incr tree_clones [llength [split_clock_fanout $block $net tree_clone]]
+}
+detailed_placement
+set tree_over [llength [nets_over_fanout $block]]
+puts "fanout: $tree_clones tree buffers cloned, $tree_over nets over $max_fanout loads"
 
 # The builder hangs a tree of three levels below each clock gate, although
 # placement split every gate into clones of eight registers or fewer. That
@@ -285,7 +302,10 @@ foreach pass {1 2} {
 }
 
 detailed_placement
-estimate_parasitics -placement
-report_slack "tree built"
+
+# No slack line here: with the slow and the fast corner in one session the
+# forwarded output clock takes the fast latency against slow data and reads
+# about 4 ns short. The hold steps of this stage report each mode and corner
+# in a session of its own.
 
 write_db $build_dir/cts/tree.odb

@@ -10,7 +10,10 @@ proc scaled_spef {spef corner} {
     return [file rootname $spef].$corner.spef
 }
 
+# The writer dates each file, so *DATE is emptied and the views of two runs
+# compare byte for byte
 proc write_scaled_spefs {spef} {
+    exec sed -i {1,10s/^\*DATE .*/*DATE ""/} $spef
     foreach {corner scale} $::spef_scale {
         exec sed "s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $spef > [scaled_spef $spef $corner]
     }

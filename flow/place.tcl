@@ -4,6 +4,7 @@
 
 source flow/setup.tcl
 source flow/common.tcl
+source flow/mirror.tcl
 set_thread_count $threads
 
 read_kit_views slow
@@ -146,7 +147,13 @@ estimate_parasitics -placement
 repair_timing -setup -verbose -max_passes $setup_repair_passes -setup_margin $setup_repair_margin
 global_connect
 detailed_placement
-optimize_mirroring
+
+# Cells mirrored where their nets get shorter, in an order of the
+# database's own (mirror.tcl). On route-15's legalized placement the pass
+# shortened the half-perimeter wirelength by 1.01% and left placed setup
+# at slow 5 ps better in func (output link aside) and 49 ps in shift and
+# capture than no mirroring (runs/route-16.rst).
+mirror_cells $block
 check_placement -verbose
 
 report_design_area

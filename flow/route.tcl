@@ -53,4 +53,9 @@ write_def $build_dir/route/brecon.def
 # Extraction drops the router's patches, so it follows the writes
 source flow/extract.tcl
 extract_routed $build_dir/route/brecon.spef {slow fast}
-report_slack "routed"
+
+# The stage's slack lines come from one session for each mode and corner
+# (stage_timing.tcl, run by the stage's make rule): with the slow and the
+# fast corner loaded here, the forwarded output clock takes the fast
+# latency against slow data and read -4.3 ns where sign-off's sessions
+# show the design met.

@@ -48,5 +48,6 @@ switch $stage {
     }
 }
 
-puts [format "stage %-6s %-7s %-4s setup %8s  hold %8s" $stage $mode $corner \
-    [sta::format_time [sta::worst_slack_cmd max] 3] [sta::format_time [sta::worst_slack_cmd min] 3]]
+puts [format "stage %-6s %-7s %-4s setup %8s  tns %10s  hold %8s" $stage $mode $corner \
+    [sta::format_time [sta::worst_slack_cmd max] 3] [sta::format_time [sta::total_negative_slack_cmd max] 1] \
+    [sta::format_time [sta::worst_slack_cmd min] 3]]
