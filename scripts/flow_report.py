@@ -3,10 +3,19 @@
 # ============================================================================
 """Usage:
     flow_report.py timing STAGE_DIR        summary of every mode, fails on a constraint finding
-    flow_report.py row RUN STAGE           one row of runs/runs.csv from build/flow/STAGE
+    flow_report.py row RUN STAGE           one row of runs/runs.csv from the stage's own reports
+
+A row gives func setup at the slow corner (worst and total negative slack),
+the worst hold of the stage's sessions, global-route overflow, the router's
+last violation count and the standard-cell area where the stage reports
+them. Stages from placement to global route read their repair logs; the
+route and fanout stages their per-mode, per-corner sessions
+(stage_timing.tcl), the ECO its report sessions. A report that the stage
+must have written and that is missing or unreadable stops the row.
 """
 
 import collections
+import glob
 import os
 import re
 import sys
@@ -125,18 +134,97 @@ def last_number(path, pattern):
     return found[-1] if found else ""
 
 
+STAGES = ["synth", "floorplan", "scan", "pdn", "global", "place",
+          "cts", "groute", "route", "eco", "fanout", "final"]
+STEPS = [(mode, corner) for mode in MODES for corner in ("slow", "fast")]
+SLACK = r"setup\s+(-?[0-9.]+)\s+tns\s+(-?[0-9.]+)\s+hold\s+(-?[0-9.]+)"
+
+
+def fail(message):
+    sys.exit(f"flow_report: {message}")
+
+
+def slack_line(path, pattern):
+    """Setup, total negative and hold slack of the last line matching pattern."""
+    if not os.path.exists(path):
+        fail(f"{path} is missing")
+    found = re.findall(pattern + r".*?" + SLACK, read(path), re.M)
+    if not found:
+        fail(f"{path} has no line matching '{pattern}'")
+    return tuple(float(value) for value in found[-1])
+
+
+def stage_slacks(stage):
+    """(setup, tns, hold) of each mode and corner, from the stage's reports."""
+    if stage == "cts":
+        return {(m, c): slack_line(f"{FLOW}/cts/hold_{m}_{c}.log", rf"^slack {m} {c} after hold")
+                for m, c in STEPS}
+    if stage == "groute":
+        # One session at the slow corner, func only
+        return {("func", "slow"): slack_line(f"{FLOW}/route/groute.log", r"^slack global route after repair")}
+    if stage == "eco":
+        return {(m, c): slack_line(f"{FLOW}/eco/report_{m}_{c}.log", rf"^slack {m} {c} after eco")
+                for m, c in STEPS}
+    if stage in ("route", "fanout"):
+        return {(m, c): slack_line(f"{FLOW}/{stage}/report_{m}_{c}.log", rf"^stage {stage}\s+{m}\s+{c}")
+                for m, c in STEPS}
+    return {}
+
+
+def overflow():
+    path = f"{FLOW}/route/groute.log"
+    if not os.path.exists(path):
+        fail(f"{path} is missing")
+    found = re.findall(r"^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+ /\s*\d+ /\s*(\d+)", read(path), re.M)
+    if not found:
+        fail(f"{path} has no overflow table")
+    return found[-1]
+
+
+def router_violations(stage):
+    if stage == "route":
+        paths = [f"{FLOW}/route/route.log"]
+    else:
+        paths = sorted(glob.glob(f"{FLOW}/eco/round*_route.log"))
+    if not paths:
+        fail(f"no router log for the {stage} stage")
+    found = re.findall(r"DRT-0199\]\s+Number of violations = (\d+)", read(paths[-1]))
+    if not found:
+        fail(f"{paths[-1]} has no violation count")
+    return found[-1]
+
+
 def row(run, stage):
-    stages = ["synth", "floorplan", "scan", "pdn", "global", "place"]
-    reached = [name for name in stages
-               if os.path.exists(f"{FLOW}/{name}/brecon.odb") or os.path.exists(f"{FLOW}/{name}/brecon.v")]
-    reached = reached[:reached.index(stage) + 1] if stage in reached else reached
-    wns = tns = ""
-    if os.path.exists(f"{FLOW}/{stage}/timing_func.summary"):
-        values = summary(f"{FLOW}/{stage}", "func")
-        wns, tns = f"{values['wns_ns']:.3f}", f"{values['tns_ns']:.1f}"
-    area = last_number(f"{FLOW}/{stage}/check.rpt", r"placed_cell_area_um2\s+([0-9.]+)")
-    # Hold, global-route overflow and DRC are not measured before routing
-    print(f"{run},{reached[-1] if reached else 'none'},{wns},{tns},,,,{area}")
+    if stage not in STAGES:
+        fail(f"unknown stage {stage}; stages: {' '.join(STAGES)}")
+    wns = tns = hold = flow_overflow = drc = area = ""
+    if stage == "place":
+        # The placement stage times nothing of its own: the sessions of make
+        # stage-timing, else make place-report's summary
+        if os.path.exists(f"{FLOW}/stage_timing.txt"):
+            slacks = {(m, c): slack_line(f"{FLOW}/stage_timing.txt", rf"^stage place\s+{m}\s+{c}")
+                      for m, c in STEPS}
+            hold = f"{min(value[2] for value in slacks.values()):.3f}"
+            wns, tns = f"{slacks[('func', 'slow')][0]:.3f}", f"{slacks[('func', 'slow')][1]:.1f}"
+        elif os.path.exists(f"{FLOW}/place/timing_func.summary"):
+            values = summary(f"{FLOW}/place", "func")
+            wns, tns = f"{values['wns_ns']:.3f}", f"{values['tns_ns']:.1f}"
+        else:
+            fail("placement has no timing: run make stage-timing or make place-report")
+    slacks = stage_slacks("fanout" if stage == "final" else stage)
+    if slacks:
+        setup, total, _ = slacks[("func", "slow")]
+        wns, tns = f"{setup:.3f}", f"{total:.1f}"
+        hold = f"{min(value[2] for value in slacks.values()):.3f}"
+    if STAGES.index(stage) >= STAGES.index("groute"):
+        flow_overflow = overflow()
+    if STAGES.index(stage) >= STAGES.index("route"):
+        drc = router_violations("route" if stage == "route" else "eco")
+    if stage == "place":
+        area = last_number(f"{FLOW}/place/check.rpt", r"placed_cell_area_um2\s+([0-9.]+)")
+    elif stage == "final":
+        area = last_number(f"{FLOW}/final/hold_area.rpt", r"of (\d+) um2 standard cells")
+    print(f"{run},{stage},{wns},{tns},{hold},{flow_overflow},{drc},{area}")
 
 
 def main():
