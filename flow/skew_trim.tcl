@@ -175,6 +175,14 @@ proc branch_sinks {mux clock_pins} {
     return $sinks
 }
 
+# Net delay from the driver to the first branch delay cell's input, which
+# the routed net's extraction has no node for
+proc credit_wire {driver input delay} {
+    if {$input ne "" && $delay > 0.0} {
+        sta::set_assigned_delay -net -from $driver -to $input $delay
+    }
+}
+
 proc branch_late {pins} {
     set arrivals {}
     foreach pin $pins {
@@ -236,15 +244,17 @@ foreach {clock muxes} $branch_groups {
         puts [format "trim branch: %s %s %s %d registers, %.3f to %.3f ns, group latest %.3f ns" \
             $mode $clock $mux [llength $sinks] $early $late $group_late]
         # The delay cell takes the mux pin's place on the routed net, where
-        # the extraction has no node for it, so it sees the driver's arrival
-        # and slew. That holds only where the wire to the pin is short.
+        # the extraction has no node for it, so it would see the driver's
+        # arrival and slew. The first cell's input is therefore given the
+        # wire's delay to the mux pin as an annotated net delay, for this
+        # session only; the later rounds time it on their own extraction.
+        # In route-16 the shift clock buffer of group 1 stood 1.5 mm from
+        # the bx_1 mux, 0.228 ns of wire at slow.
         set mux_pin [get_pins $cell/$branch_pin]
         set driver [get_pins -of_objects [get_nets -of_objects $mux_pin] -filter "direction == output"]
         set wire_delay [expr {[get_property $mux_pin arrival_max_rise] - [get_property $driver arrival_max_rise]}]
-        if {$group_late - $late > $branch_tolerance && $wire_delay > 0.02} {
-            error [format "trim: %s/%s is %.3f ns of wire from its driver, too far for a delay cell timed without it" \
-                $cell $branch_pin $wire_delay]
-        }
+        set wire_credit [expr {$wire_delay > 0.02 ? $wire_delay : 0.0}]
+        set first_input ""
         set count 0
         while {$group_late - $late > $branch_tolerance && $count < $branch_max_cells} {
             if {!$global_route_open} {
@@ -262,12 +272,18 @@ foreach {clock muxes} $branch_groups {
             if {[llength $delay_cell] != 1} {
                 error "trim: no single branch delay cell named ${name}*"
             }
+            if {$count == 0 && $wire_credit > 0.0} {
+                set first_input [get_pins -of_objects $delay_cell -filter "direction == input"]
+                puts [format "trim branch: %s %s/%s is %.3f ns of wire from %s, annotated at %s" \
+                    $mode $cell $branch_pin $wire_delay [get_full_name $driver] [get_full_name $first_input]]
+            }
             # The cell whose latest register comes nearest the group's
             # latest, from either side, is kept
             set best_master ""
             set best_error 1e9
             foreach candidate $branch_delays {
                 replace_cell $delay_cell $candidate
+                credit_wire $driver $first_input $wire_credit
                 set error [expr {abs($group_late - [branch_late $sinks])}]
                 if {$error < $best_error} {
                     set best_master $candidate
@@ -275,6 +291,7 @@ foreach {clock muxes} $branch_groups {
                 }
             }
             replace_cell $delay_cell $best_master
+            credit_wire $driver $first_input $wire_credit
             lappend branch_changed [sta::sta_to_db_inst $delay_cell]
             incr branch_inserted
             incr count
