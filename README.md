@@ -14,6 +14,61 @@ with top module `brecon_chip`, a 90-pad ring and ten SRAM macros.
 
 ![Signed-off layout of release 1.1, run route-14](runs/route-14.png)
 
+**Release 1.2, commit 516ca49, is the release in progress.** Its flow
+rebuilds its layout exactly: the same commit gives the same files at every
+stage in any clean checkout, whatever its path and environment. Its
+release run, route-16, is `make signoff` with nothing on its command line
+in a clean clone with an empty build folder (runs/route-16.rst).
+When this was written its ECO had closed and its GDS was being written;
+its sign-off verdict is recorded in runs/route-16.rst as it comes, and
+until route-16 ends in SIGNOFF PASS, release 1.1 below stays the signed-off
+release.
+
+route-17, the same flow in a second clean clone at another path, started
+by hand with another environment (HOME, locale, Python and the
+environment's size) and on other cores, gave the same sha256 as route-16
+for every file that synthesis, floorplan, scan insertion, grid, global
+placement, placement, the three tree steps, global routing and detailed
+routing hand on, the routed DEF and the four SPEF views included
+(runs/route-16.rst, section 5). route-17 then went on to the ECO and the GDS on five cores.
+
+route-16 was started at commit 194bf8f. Its ECO stopped at the shift
+trim's own guard (a clock mux pin 0.228 ns of wire from its driver), and
+commit 516ca49 changed only the ECO's skew trim
+(runs/route-16.rst, section 7). Since no input of any stage before the ECO
+changed, `make signoff` at 516ca49 went on from the ECO in route-16's own
+build folder, and route-17 went on from there too; a run of 516ca49 from
+an empty build folder gives the same stages up to the route, by their
+content stamps and by route-17's digests.
+
+The changes of 1.2 since 1.1 are these. None changes the RTL.
+
+* The placement stage mirrors cells by a pass of the project's own
+  (flow/mirror.tcl) in place of OpenROAD's `optimize_mirroring`, which
+  walks a hash table keyed by the nets' addresses and sorts it unstably, so
+  its result changed with the session's memory layout: on one saved
+  database it mirrored 24,886 cells in three sessions and 24,885 in a
+  fourth whose environment was 3 kB larger. The own pass orders the nets
+  by wirelength, then name, and mirrored the same 24,886 cells in every
+  session. It shortens the placed wirelength by 1.01% and leaves placed
+  setup at slow 5 ps better in func and 49 ps better in shift and capture
+  than no mirroring (runs/route-16.rst, section 2).
+* The tree stage clones every clock buffer over the fanout limit of 8 as
+  soon as the tree is built, so that the balance, the repairs, the skew
+  trims and the ECO see the final tree (runs/route-16.rst, section 3).
+  The fanout stage after the ECO is now a check that fails on any net over
+  the limit, and changes nothing.
+* The route stage reports each mode and corner in a session of its own;
+  its two-corner slack line and the tree stage's, which read about -4.3
+  and -4.6 ns from the forwarded clock's mixed latency, are gone.
+* The flow's SPEF views are written with an empty `*DATE` line, and `make
+  stage-digests` writes the sha256 of every stage's hand-off
+  (build/flow/stage_digests.txt, which `make signoff` writes first), so
+  that two runs can be compared stage by stage with `make
+  stage-digests-compare`.
+* `scripts/flow_report.py row` writes the run-table row of every stage from
+  placement to the final layout from the stage's own reports.
+
 **Release 1.1 is commit a64e50c, signed off.** Its release run, route-14,
 is `make signoff` with nothing on its command line in a clean clone of
 that commit, and it ended in
@@ -37,8 +92,10 @@ byte for byte the release GDS, and the hand-off views written a second
 time were byte for byte the same. The SPEF views are written with an
 empty `*DATE` line, so that they repeat too.
 
-`make signoff` from an empty build folder does not rebuild route-14's
-layout exactly. Four runs of it in clean clones (runs/route-15.rst)
+Release 1.1's layout is not rebuilt by its own commit's `make signoff`
+from an empty build folder, and exists only in route-14's build folder
+with the sha256 of its views in runs/route-14-manifest.txt. Four runs of
+`make signoff` from empty build folders in clean clones (runs/route-15.rst)
 repeated route-10's synthesis, floorplan, scan insertion, grid and global
 placement byte for byte, and then the placement stage's
 `optimize_mirroring` mirrored 24,886 cells where route-10 had mirrored
@@ -47,7 +104,9 @@ ahead of the mirroring was byte for byte the same in every run, and the
 outcome changed between OpenROAD sessions on that same database (by hand,
 11 of 13 sessions gave 24,885, and under make all four gave 24,886). Every stage after it starts from the
 flipped flop, so the release command gives a layout that differs from
-route-14's in its details, and that layout must be signed off on its own.
+route-14's in its details. The cause, a hash table keyed by memory
+address inside `optimize_mirroring`, is described in runs/route-16.rst,
+section 2; release 1.2 removes it.
 
 **Release 1.0 is commit e3a3868, signed off.** Its release run, route-07,
 ran the whole flow from an empty build folder in a clean checkout of that
@@ -247,13 +306,13 @@ of its inputs changes.
 
 | Target | Stage |
 |---|---|
-| `make place` | timing-driven placement, clock gate clones, repair |
-| `make cts` | clock trees, branch padding, shift alignment, setup and hold repair in every mode |
-| `make route` | global route, repair on its parasitics, a second full route with the clock-net rule, setup gate, antennas, fill cells, detailed route, extraction |
+| `make place` | timing-driven placement, clock gate clones, repair, mirroring in the database's own order |
+| `make cts` | clock trees with every buffer over the fanout limit of 8 cloned beside itself, branch padding, shift alignment, setup and hold repair in every mode |
+| `make route` | global route, repair on its parasitics, a second full route with the clock-net rule, setup gate, antennas, fill cells, detailed route, extraction, a timing report in each mode and corner |
 | `make eco` | skew trim (clock-mux branches, then leaves), repair in each mode and corner on the extraction, SRAM pins buffered where still over, reroute of the changed nets only, antennas, in two rounds (`ECO_ROUNDS`), each trimming again |
-| `make fanout` | each buffer over the fanout limit of 8 cloned beside itself with its loads split by position, the changed nets routed, extraction and a timing report in each mode and corner |
+| `make fanout` | check that no net drives more than the fanout limit of 8 (it fails on one that does and changes nothing), and a timing report in each mode and corner |
 | `make gds` | final database, stream, seal ring, metal, Activ and GatPoly fill |
-| `make signoff` | everything above from a clean checkout, `signoff run`, then the project's checks |
+| `make signoff` | everything above from a clean checkout, the stage digests, `signoff run`, then the project's checks |
 
 `make signoff` takes several hours, most of it in detailed routing, the
 ECO and the DRC deck, so a release run must be planned. In route-15, from
