@@ -182,3 +182,126 @@ route-15's it fails at the placement, as it must::
     tree       DIFFERENT: cts/tree.odb differs (1d202bdd against aed4ee05)
     ...
     stage digests: FAIL, first difference at place, 6 of 11 stages differ
+
+Since each SPEF view is now written without a date, the digests of two
+runs compare file for file. route-16's digests, from synthesis to the GDS,
+are in runs/route-16-digests.txt (written by ``make stage-digests``).
+
+
+6. Stages
+=========
+
+route-16 ran on cores 0 to 9 with route-17 on cores 10 to 14 beside it;
+nothing else ran on the machine but short checks by hand. Its stages took
+the wall times in the following table (file times in the build folder).
+
+=========================================  ===========  ==========
+Stage                                      Ended        Wall time
+=========================================  ===========  ==========
+synthesis                                  17:50:54     1 min 4 s
+floorplan, scan, grid                      17:51:16     22 s
+global placement                           17:57:40     6 min 24 s
+placement repair, legalization, mirroring  17:59:06     1 min 26 s
+clock trees, fanout split, repair          18:10:32     11 min 26 s
+global route, repair, full reroute         18:17:20     6 min 48 s
+detailed route, antennas, extraction,      20:02:45     1 h 45 min
+per-corner reports, routed skew
+ECO, first attempt (stopped, section 7)    20:13        11 min
+ECO at 516ca49, two rounds and reports     22:15:01     1 h 58 min
+fanout check and its reports               22:15:53     52 s
+final database                             22:16:03     10 s
+GDS with seal ring and fill                22:20:13     4 min 10 s
+=========================================  ===========  ==========
+
+So the GDS stood 4 hours 30 minutes after the start, 4 hours 19 minutes
+of it in flow stages (the ECO's first attempt and the restart aside).
+Each ECO round ran its antenna repair and so a second pass of the router.
+
+The tree stage cloned the SPI clock root once and left no net over the
+fanout limit; its hold steps ended with func at slow +0.374 ns and every
+hold at +0.050 ns or better. Global routing read -0.415 ns before its
+repair and -0.082 ns after it, without overflow. The route ended with no
+router violations, and its per-corner sessions read::
+
+    stage route  func    slow setup    0.180  tns        0.0  hold   -0.239
+    stage route  func    fast setup    1.179  tns        0.0  hold   -0.116
+    stage route  shift   slow setup    1.955  tns        0.0  hold   -0.522
+    stage route  shift   fast setup    6.785  tns        0.0  hold   -0.186
+    stage route  capture slow setup    1.851  tns        0.0  hold   -0.522
+    stage route  capture fast setup    6.785  tns        0.0  hold   -0.186
+
+The routed clock skew at slow was 1.094 ns for clk_core (route-10 1.093,
+route-15 0.649) and 0.916 ns for shift_clk1, the other shift groups 0.380
+to 0.501 ns.
+
+
+7. The first ECO attempt and the trim fix
+=========================================
+
+The ECO's first step trims the branches below the clock muxes. In shift
+mode, the bx_1 branch of shift_clk1 ended 0.55 ns before the group's
+latest register (15.998 to 16.356 ns against 16.909 ns), so the trim had
+to put delay cells in front of the bx_1 mux's A1 pin. That pin is driven
+by the group-1 shift clock buffer 1.5 mm away (0.228 ns of wire at slow),
+and a delay cell that takes the pin's place on a routed net is timed
+without that wire, since the extraction has no node for its input. The
+trim's own guard stopped the run there (``trim: u_core.u_clkctl.u_mux_bx_1.u_mux/A1
+is 0.228 ns of wire from its driver, too far for a delay cell timed
+without it``).
+
+Commit 516ca49 gives the first cell's input the measured wire delay as an
+assigned net delay for the trim's session (``sta::set_assigned_delay``),
+so that the cell and the registers below it are timed with the wire; the
+later rounds time the cell on their own extraction. On the same database
+the trim then put three sg13g2_dlygate4sd1_1 cells in front of A1 and
+estimated shift_clk1 at 0.502 ns. route-16's ``make signoff`` was started
+again at 516ca49 at 20:17:28, in its own build folder, and went on from
+the ECO: no input of an earlier stage had changed.
+
+The second round measured shift_clk1 at 0.613 ns on the first round's
+extraction, not the 0.502 ns estimated, because the core_1 branch had
+moved 0.12 ns earlier once the shared net to both muxes was routed again.
+It put one sg13g2_buf_2 in front of core_1's A1 pin (0.106 ns of wire,
+with the same annotation) and estimated 0.528 ns.
+
+
+8. ECO
+======
+
+The ECO closed every mode and corner. Its figures are given in the
+following table with route-15's.
+
+===============  ==================  ==================
+After the ECO    route-15            route-16
+===============  ==================  ==================
+func slow        +0.311 / +0.090 ns  +0.275 / +0.122 ns
+func fast        +1.460 / +0.050 ns  +1.324 / +0.048 ns
+shift slow       +2.269 / +0.034 ns  +1.885 / +0.123 ns
+shift fast       +6.923 / +0.050 ns  +6.762 / +0.027 ns
+capture slow     +2.137 / +0.034 ns  +1.842 / +0.096 ns
+capture fast     +6.799 / +0.050 ns  +6.762 / +0.027 ns
+===============  ==================  ==================
+
+Each cell gives setup and hold slack from the flow's own session for that
+mode and corner. The fanout check found no net over the limit::
+
+    fanout: 0 nets over 8 loads in eco/brecon.odb
+
+On the ECO's database and extraction, ``scripts/clock_skew.py`` read the
+skew in the following table, against route-14's on its final layout
+(its final clock_skew.rpt).
+
+=============  ==================  ==================
+Clock, slow    route-14 (1.1)      route-16
+=============  ==================  ==================
+clk_core       0.505 ns            0.548 ns
+shift_clk0     0.434 ns            0.344 ns
+shift_clk1     0.399 ns            0.562 ns
+shift_clk2     0.444 ns            0.420 ns
+shift_clk3     0.588 ns            0.503 ns
+=============  ==================  ==================
+
+The worst group is now shift_clk1, 38 ps inside the 0.6 ns limit, where
+route-14's shift_clk3 was 12 ps inside it; the SPI branch of shift_clk3
+keeps 97 ps. The typical and fast corners read 0.448 ns and 0.378 ns at
+most.

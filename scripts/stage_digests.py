@@ -53,7 +53,7 @@ def sha256(path):
 def write(flow_dir, out):
     if not os.path.isdir(flow_dir):
         sys.exit(f"stage_digests: {flow_dir} is not a folder")
-    lines = []
+    lines = [f"# stage digests of {flow_dir}, written by scripts/stage_digests.py"]
     for stage, files in STAGES:
         for name in files:
             path = os.path.join(flow_dir, name)
@@ -71,7 +71,7 @@ def read(path):
         with open(path) as handle:
             for number, line in enumerate(handle, 1):
                 fields = line.split()
-                if not fields:
+                if not fields or fields[0].startswith("#"):
                     continue
                 if len(fields) != 3 or fields[0] not in STAGE_NAMES:
                     print(f"stage_digests: {path}:{number}: cannot read '{line.rstrip()}'")
