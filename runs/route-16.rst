@@ -305,3 +305,34 @@ The worst group is now shift_clk1, 38 ps inside the 0.6 ns limit, where
 route-14's shift_clk3 was 12 ps inside it; the SPI branch of shift_clk3
 keeps 97 ps. The typical and fast corners read 0.448 ns and 0.378 ns at
 most.
+
+
+9. The repeat run, route-17
+===========================
+
+route-17 ran the same commit in a second clean clone at another path,
+started by hand with another environment (section 1), on five cores. Its
+``make route`` ended at 21:37:53, after 3 hours 20 minutes of detailed
+routing on five cores, and gave the same files as route-16 at every
+stage::
+
+    synth      same (1 files)
+    floorplan  same (1 files)
+    scan       same (1 files)
+    pdn        same (1 files)
+    global     same (1 files)
+    place      same (1 files)
+    tree       same (1 files)
+    align      same (1 files)
+    cts        same (1 files)
+    groute     same (1 files)
+    route      same (6 files)
+    stage digests: PASS, 11 stages through route the same
+
+The route's six files are the database, the DEF and the four SPEF views.
+The tree stage ran a third time, in a scratch clone at a third path from
+the same placement, and gave the same three databases. route-17 then went
+on with ``make gds`` at 516ca49 in the same environment. Its ECO's
+intermediate files that existed when this was written (the clock detour
+list, both trim databases and the six repair databases of the first
+round) were each the same as route-16's.

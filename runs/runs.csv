@@ -27,3 +27,6 @@ route-10,route,0.22,0.0,-0.10,0,0,
 route-13,eco,0.373,0.0,0.027,0,0,
 route-14,fanout,0.373,0.0,0.028,0,0,1130774
 route-15,eco,0.311,0.0,0.034,0,0,
+route-16,route,0.180,0.0,-0.522,0,0,
+route-16,eco,0.275,0.0,0.027,0,0,
+route-17,route,0.180,0.0,-0.522,0,0,
