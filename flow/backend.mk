@@ -11,7 +11,7 @@ BACKEND_TCL := $(FLOW_SETUP) flow/backend.tcl
 # The project's own checks, each a key of signoff/pending
 OWN_CHECKS := clock_skew hold_area chains tm2_spacing floorplan scan_shift reset_x scan_enable ir_drop out_link
 
-.PHONY: tree align cts groute route eco fanout finish gds route-image stage-timing group-hold signoff $(addprefix check-,$(OWN_CHECKS))
+.PHONY: tree align cts groute route eco constants fanout finish gds route-image stage-timing group-hold signoff $(addprefix check-,$(OWN_CHECKS))
 
 # ============================================================================
 #  Stages
@@ -151,19 +151,39 @@ $(FLOW)/eco/brecon.odb: $(FLOW)/eco/inputs.sha
 	wait
 	grep -h '^slack' $(addprefix $(FLOW)/eco/report_,$(addsuffix .log,$(ECO_STEPS)))
 
-# The fanout limit of 8, checked on the ECO's database. The tree stage
-# builds the clock trees within it, and the repairs keep data nets within
-# it, so a net over the limit here stops the flow. The ECO's files pass
-# through unchanged.
-$(FLOW)/fanout/inputs.sha: $(FLOW)/eco/brecon.odb FORCE
-	@$(STAMP) $@ $(BACKEND_TCL) flow/fanout.tcl flow/clock_fanout.tcl flow/extract.tcl flow/stage_timing.tcl \
+# Slew repair of the buffer trees of test_mode and scan_en, which every
+# mode holds constant and the ECO's repair therefore never sees. Their
+# changed nets are routed and the database extracted again; with nothing
+# changed, the ECO's files pass through.
+$(FLOW)/constants/inputs.sha: $(FLOW)/eco/brecon.odb FORCE
+	@$(STAMP) $@ $(BACKEND_TCL) flow/constant_repair.tcl flow/constant_route.tcl flow/extract.tcl $(SDC) \
 	  $(FLOW)/eco/brecon.odb
 
+$(FLOW)/constants/brecon.odb: $(FLOW)/constants/inputs.sha
+	$(BACKEND) -log $(FLOW)/constants/repair.log flow/constant_repair.tcl > /dev/null
+	grep '^constants' $(FLOW)/constants/repair.log
+	if grep -q '^constants: 0 cells added, 0 nets' $(FLOW)/constants/repair.log; then \
+	  for file in def spef slow.spef typ.spef fast.spef odb; do \
+	    cp $(FLOW)/eco/brecon.$$file $(FLOW)/constants/brecon.$$file; \
+	  done; \
+	else \
+	  $(BACKEND) -log $(FLOW)/constants/route.log flow/constant_route.tcl > /dev/null && \
+	  grep -E 'DRT-0199' $(FLOW)/constants/route.log | tail -2; \
+	fi
+
+# The fanout limit of 8, checked on the final routed database. The tree stage
+# builds the clock trees within it, and the repairs keep data nets within
+# it, so a net over the limit here stops the flow. The files of the
+# constant-net repair pass through unchanged.
+$(FLOW)/fanout/inputs.sha: $(FLOW)/constants/brecon.odb FORCE
+	@$(STAMP) $@ $(BACKEND_TCL) flow/fanout.tcl flow/clock_fanout.tcl flow/extract.tcl flow/stage_timing.tcl \
+	  $(FLOW)/constants/brecon.odb
+
 $(FLOW)/fanout/brecon.odb: $(FLOW)/fanout/inputs.sha
-	FANOUT_INPUT=eco/brecon.odb $(BACKEND) -log $(FLOW)/fanout/check.log flow/fanout.tcl > /dev/null; \
+	FANOUT_INPUT=constants/brecon.odb $(BACKEND) -log $(FLOW)/fanout/check.log flow/fanout.tcl > /dev/null; \
 	  status=$$?; grep '^fanout' $(FLOW)/fanout/check.log; exit $$status
 	for file in def spef slow.spef typ.spef fast.spef odb; do \
-	  cp $(FLOW)/eco/brecon.$$file $(FLOW)/fanout/brecon.$$file; \
+	  cp $(FLOW)/constants/brecon.$$file $(FLOW)/fanout/brecon.$$file; \
 	done
 	$(call stage_reports,fanout)
 
@@ -209,6 +229,7 @@ cts:    $(FLOW)/cts/brecon.odb
 groute: $(FLOW)/route/global.odb
 route:  $(FLOW)/route/brecon.odb
 eco:    $(FLOW)/eco/brecon.odb
+constants: $(FLOW)/constants/brecon.odb
 fanout: $(FLOW)/fanout/brecon.odb
 finish: $(FLOW)/final/brecon.odb
 gds:    $(FLOW)/final/brecon.gds

@@ -35,6 +35,7 @@ STAGES = [
     ("groute", ["route/global.odb"]),
     ("route", ["route/brecon.odb", "route/brecon.def"] + ["route/" + f for f in SPEFS]),
     ("eco", ["eco/brecon.odb", "eco/brecon.def"] + ["eco/" + f for f in SPEFS]),
+    ("constants", ["constants/brecon.odb", "constants/brecon.def"] + ["constants/" + f for f in SPEFS]),
     ("fanout", ["fanout/brecon.odb", "fanout/brecon.def"] + ["fanout/" + f for f in SPEFS]),
     ("final", ["final/brecon.odb", "final/brecon.def"]),
     ("gds", ["final/brecon.gds"]),
