@@ -255,7 +255,7 @@ so that the cell and the registers below it are timed with the wire; the
 later rounds time the cell on their own extraction. On the same database
 the trim then put three sg13g2_dlygate4sd1_1 cells in front of A1 and
 estimated shift_clk1 at 0.502 ns. route-16's ``make signoff`` was started
-again at 516ca49 at 20:17:28, in its own build folder, and went on from
+again at 516ca49 at 20:17:32, in its own build folder, and went on from
 the ECO: no input of an earlier stage had changed.
 
 The second round measured shift_clk1 at 0.613 ns on the first round's
@@ -336,3 +336,59 @@ on with ``make gds`` at 516ca49 in the same environment. Its ECO's
 intermediate files that existed when this was written (the clock detour
 list, both trim databases and the six repair databases of the first
 round) were each the same as route-16's.
+
+
+10. First sign-off and the constant-net repair
+==============================================
+
+The GDS of the ECO's layout was written at 22:20:13 and ``make signoff``
+went on into ``signoff run signoff/brecon.toml -j 10 --record``. Of the
+checks that had ended by 22:41, all passed but one::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 15 s
+    PASS  structure    6 of 6 items passed, 70 s
+    PASS  placement    3 of 3 items passed, 156 s
+    PASS  antenna      1 of 1 items passed, 163 s
+    PASS  crossings    12 of 12 items passed, 242 s
+    PASS  equiv        6 of 6 items passed, 347 s
+    PASS  macros       11 of 11 items passed, 371 s
+    PASS  grid         11 of 11 items passed, 374 s
+    PASS  bench        18 of 18 items passed, 473 s
+    PASS  parasitics   3 of 3 items passed, 474 s
+    FAIL  electrical   25 of 28 items passed, 475 s
+    PASS  slack        63 of 63 items passed, 480 s
+    PASS  corners      15 of 15 items passed, 480 s
+    PASS  coverage     3 of 3 items passed, 562 s
+    PASS  exceptions   3 of 3 items passed, 862 s
+    PASS  routing      6 of 6 items passed, 885 s
+    PASS  clocks       39 of 39 items passed, 1035 s
+    PASS  sdc          32 of 32 items passed, 1107 s
+    PASS  constrained  26 of 26 items passed, 1107 s
+    PASS  gatesim      24 of 24 items passed, 1183 s
+    PASS  power        5 of 5 items passed, 1223 s
+
+The electrical check failed on the slew of six clock mux select pins at
+the slow corner in every mode, 2.537 to 2.583 ns against the cells'
+2.507 ns (``u_core.u_clkctl.u_mux_bx_1.u_mux/S 2.583 ns``). All six hang
+on one sg13g2_buf_2 of the test_mode tree, which drives eight select pins
+spread over 2 mm from x = 1,028 um to 2,925 um. test_mode and scan_en are
+held by case analysis in every mode, so the ECO's ``repair_design``, which
+leaves constant nets alone, never saw their trees; the placement stage
+builds them with the case analysis lifted, on estimated wires. route-15's
+layout had passed the same check with the same placement.
+
+The run was stopped at 22:44 with LVS, IR drop, the mutants, the RTL
+equivalence and the DRC deck still running, since the layout had to
+change. Commit 7592b16 adds a stage after the ECO
+(flow/constant_repair.tcl and flow/constant_route.tcl, ``make
+constants``): on the ECO's routed database and extraction it lifts the
+case analysis on test_mode and scan_en, holds every net outside their two
+trees, repairs the trees to the flow's slew limit of 1.5 ns with
+``repair_design``, legalizes only the new and resized cells, and routes
+the changed nets. No path that a mode times runs through the trees, so no
+slack changes. On route-16's ECO database it found the 2.583 ns pin,
+inserted 4 buffers in 3 nets and resized 1 cell (7 nets to reroute), and
+the fanout check now reads its database. ``make signoff`` at 7592b16 went
+on from that stage in route-16's build folder at 22:44:24.
