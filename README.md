@@ -14,15 +14,16 @@ with top module `brecon_chip`, a 90-pad ring and ten SRAM macros.
 
 ![Signed-off layout of release 1.1, run route-14](runs/route-14.png)
 
-**Release 1.2, commit 516ca49, is the release in progress.** Its flow
-rebuilds its layout exactly: the same commit gives the same files at every
-stage in any clean checkout, whatever its path and environment. Its
-release run, route-16, is `make signoff` with nothing on its command line
-in a clean clone with an empty build folder (runs/route-16.rst).
-When this was written its ECO had closed and its GDS was being written;
-its sign-off verdict is recorded in runs/route-16.rst as it comes, and
-until route-16 ends in SIGNOFF PASS, release 1.1 below stays the signed-off
-release.
+**Release 1.2, commit 7592b16, is the release in progress, not yet signed
+off.** Its flow is built to rebuild its layout exactly: every stage's
+result depends only on the committed files and the previous stage's
+result, not on the session, the path or the environment. Two runs in
+clean clones with different paths and environments gave the same files
+through detailed routing (below); the later stages have not yet been
+compared in full. Its release run, route-16, is `make signoff` with
+nothing on its command line in a clean clone with an empty build folder
+(runs/route-16.rst). When this was written, its ECO had closed every mode and corner (+0.275 ns func setup at slow, +0.027 ns worst hold, 0.548 ns core and 0.562 ns worst shift-group skew at slow) and the constant-net repair and its second sign-off were running. Until route-16 ends in SIGNOFF PASS,
+release 1.1 below stays the signed-off release.
 
 route-17, the same flow in a second clean clone at another path, started
 by hand with another environment (HOME, locale, Python and the
@@ -34,12 +35,14 @@ routing hand on, the routed DEF and the four SPEF views included
 
 route-16 was started at commit 194bf8f. Its ECO stopped at the shift
 trim's own guard (a clock mux pin 0.228 ns of wire from its driver), and
-commit 516ca49 changed only the ECO's skew trim
-(runs/route-16.rst, section 7). Since no input of any stage before the ECO
-changed, `make signoff` at 516ca49 went on from the ECO in route-16's own
-build folder, and route-17 went on from there too; a run of 516ca49 from
-an empty build folder gives the same stages up to the route, by their
-content stamps and by route-17's digests.
+commit 516ca49 changed only the ECO's skew trim (runs/route-16.rst,
+section 7). Its first sign-off then failed only the slew of six clock mux
+select pins on the test_mode tree, which commit 7592b16 repairs in a new
+stage after the ECO (section 10). Since neither commit changed an input of
+an earlier stage, each `make signoff` went on in route-16's own build
+folder from the stage that changed; a run of 7592b16 from an empty build
+folder gives the same stages up to the route, by their content stamps and
+by route-17's digests.
 
 The changes of 1.2 since 1.1 are these. None changes the RTL.
 
@@ -68,6 +71,14 @@ The changes of 1.2 since 1.1 are these. None changes the RTL.
   stage-digests-compare`.
 * `scripts/flow_report.py row` writes the run-table row of every stage from
   placement to the final layout from the stage's own reports.
+* The ECO's skew trim times a delay cell that it puts in front of a clock
+  mux pin far from the pin's driver with the wire's delay (an assigned net
+  delay for the trim's session), where it stopped at its own guard before
+  (runs/route-16.rst, section 7).
+* A stage after the ECO (`make constants`) repairs the slew of the test_mode
+  and scan_en buffer trees, which every mode holds constant and the ECO's
+  repair therefore never saw, with their case analysis lifted and every
+  other net held (runs/route-16.rst, section 10).
 
 **Release 1.1 is commit a64e50c, signed off.** Its release run, route-14,
 is `make signoff` with nothing on its command line in a clean clone of
@@ -310,6 +321,7 @@ of its inputs changes.
 | `make cts` | clock trees with every buffer over the fanout limit of 8 cloned beside itself, branch padding, shift alignment, setup and hold repair in every mode |
 | `make route` | global route, repair on its parasitics, a second full route with the clock-net rule, setup gate, antennas, fill cells, detailed route, extraction, a timing report in each mode and corner |
 | `make eco` | skew trim (clock-mux branches, then leaves), repair in each mode and corner on the extraction, SRAM pins buffered where still over, reroute of the changed nets only, antennas, in two rounds (`ECO_ROUNDS`), each trimming again |
+| `make constants` | slew repair of the test_mode and scan_en buffer trees with their case analysis lifted, every other net held, the changed nets routed, extraction |
 | `make fanout` | check that no net drives more than the fanout limit of 8 (it fails on one that does and changes nothing), and a timing report in each mode and corner |
 | `make gds` | final database, stream, seal ring, metal, Activ and GatPoly fill |
 | `make signoff` | everything above from a clean checkout, the stage digests, `signoff run`, then the project's checks |
