@@ -179,9 +179,9 @@ route-13 closed the ECO at 0.507 ns of skew, +0.373 ns func setup and
 +0.027 ns worst hold; its sign-off failed only the fanout of the SPI clock
 root, and was stopped in its DRC deck once route-14 had reached sign-off.
 
-Since the release commit, the project has gained the following. None of
-it changes the RTL or a flow stage, so route-14's layout is the layout of
-every later commit too, as long as the build keeps its stages.
+Between the 1.1 release commit and the flow changes of 1.2 (commit
+194bf8f), the project gained the following. None of it changes the RTL or
+a flow stage.
 
 * The proof task repeated of link_fifo_fresh starts the link FIFO in any
   state and the two clocks at any phase, and after the power-up reset lets
@@ -209,22 +209,33 @@ every later commit too, as long as the build keeps its stages.
   survived and 2 were undecided.
 * The hand-off writes the SPEF views with an empty `*DATE` line.
 
-What stays open for 1.1:
+What stays open:
 
-* The release command does not repeat route-14's layout, as described
-  above. route-15, `make signoff` from an empty build folder at commit
-  591061f, took the other placement and reached sign-off in 3 hours 45
-  minutes. Its ECO closed at +0.311 ns func setup at slow, +0.022 ns worst
-  hold (shift and capture at fast) and 0.459 ns of core clock skew, and
-  27 sign-off checks had passed, slack, electrical, IR drop and LVS among
-  them, when the work was handed in with the DRC deck still running
-  (runs/route-15.rst). Its layout has no verdict and is not signed off.
-  A flow that repeats exactly would need the mirroring left out or made
-  independent of the session, and then a release run of its own.
-* The fanout split made the SPI clock branch later: shift_clk3 at slow went
-  from 0.507 ns of skew after the ECO to 0.588 ns, 12 ps inside the limit,
-  because the copy's input pin loads the tree delay cell that drives the
-  root. The stage does not trim the tree again after its split.
+* Release 1.2 has no verdict yet. route-16's layout after the constant-net
+  repair was in its stage route and had not reached sign-off when the work
+  was handed in, so its sign-off (about 2 to 4 hours, most of it in the
+  DRC deck) is the next step: `make signoff` in a clean clone of 7592b16 or
+  later, with route-16's build folder as build/, goes on from the stage
+  that it reached. From an empty build folder the whole run takes about
+  5 hours to the GDS on this machine (runs/route-16.rst, section 6) and
+  then the sign-off.
+* route-17 repeated route-16 through detailed routing and through the
+  ECO's first-round repair files; its later stages had not ended at
+  hand-in, so the ECO, the final database and the GDS are not yet shown to
+  repeat.
+* The unit report, the integration notes and the hand-off manifest still
+  carry route-14's figures (release 1.1); those of 1.2 follow its
+  sign-off.
+* The worst shift-group skew of route-16 after its ECO is shift_clk1 at
+  0.562 ns at slow, 38 ps inside the limit (route-14: shift_clk3, 12 ps).
+  The shift-group branches of group 1 share one buffer 1.5 mm from the
+  bx_1 mux, so the trim works across a long wire there.
+* The ECO's own electrical repair still leaves the constant trees of
+  test_mode and scan_en alone; the stage after it repairs them. Lifting
+  the case analysis inside the ECO would change the ECO and need another
+  run.
+* route-15's layout (the release command of 1.1) was never signed off; its
+  sign-off was stopped in the DRC deck (runs/route-15.rst).
 * Capture-mode power leaves out glitches (the simulation has no delays in
   the combinational cells), was run at the typical corner only, and uses
   random patterns rather than those of a test generator.
@@ -327,16 +338,17 @@ of its inputs changes.
 | `make signoff` | everything above from a clean checkout, the stage digests, `signoff run`, then the project's checks |
 
 `make signoff` takes several hours, most of it in detailed routing, the
-ECO and the DRC deck, so a release run must be planned. In route-15, from
-an empty build folder with the flow at 10 threads and a few other jobs on
-the 15 cores, synthesis to the grid took 2 minutes, global placement 9,
-placement repair 1, the clock trees and their repair 10, global routing
-with its repair and full reroute 7, detailed routing with antenna repair
-and extraction 1 hour 32 minutes, the ECO's two rounds 1 hour 14 minutes,
-and the fanout stage with the final database and GDS 28 minutes, so
-sign-off began 3 hours 45 minutes after the start (runs/route-15.rst).
-Detailed routing took 2 hours 48 minutes in route-10 and the ECO 1 hour 52
-minutes in route-13, each with another run on the cores. The DRC deck with
+ECO and the DRC deck, so a release run must be planned. In route-16, from
+an empty build folder with the flow at 10 threads on ten of the 15 cores
+(a second run on the other five), synthesis to the grid took 1.5 minutes,
+global placement 6.5, placement repair and mirroring 1.5, the clock trees
+and their repair 11.5, global routing with its repair and full reroute 7,
+detailed routing with antenna repair, extraction and the per-corner
+reports 1 hour 45 minutes, the ECO's two rounds 1 hour 58 minutes, and
+the fanout check, final database and GDS 6 minutes (runs/route-16.rst,
+section 6); the constant-net repair, which reroutes its few nets with the
+router's full first passes, adds about half an hour. Detailed routing
+took 3 hours 20 minutes in route-17 on five cores. The DRC deck with
 every rule took 6,360 s in route-07, 13,874 s when the 1.0 layout was
 rebuilt on a second machine of the same kind, and 11,642 s in route-14 (on
 this machine, with other runs beside it for part of the time), so between
@@ -344,11 +356,12 @@ this machine, with other runs beside it for part of the time), so between
 of it in one rule (Act.c) whose checks grow with the length of the rows'
 Activ tap strips. The whole sign-off run took about 3.5 hours in route-14
 and the project's checks after it about 20 minutes, and with the release
-bars, which leave out the extra rules, 1.5 hours. In route-15 every
-sign-off check but LVS and the deck had ended 23 minutes after sign-off
-began, and LVS after 30. No run of `make signoff` from an empty build folder has reached its
-end in one session yet. The times above give about 6 to 8.5 hours in all
-on one machine of this kind.
+bars, which leave out the extra rules, 1.5 hours. In route-16's first
+sign-off every check but LVS, IR drop, the mutants, the RTL equivalence
+and the deck had ended 21 minutes after sign-off began. No run of `make
+signoff` from an empty build folder has reached its end in one session
+yet. The times above give about 7 to 9 hours in all on one machine of
+this kind.
 Each project check also runs alone as `make check-NAME`, with NAME
 one of clock_skew, hold_area, chains, tm2_spacing, floorplan, scan_shift,
 reset_x, scan_enable, ir_drop and out_link (the last reads the sign-off
