@@ -387,8 +387,38 @@ constants``): on the ECO's routed database and extraction it lifts the
 case analysis on test_mode and scan_en, holds every net outside their two
 trees, repairs the trees to the flow's slew limit of 1.5 ns with
 ``repair_design``, legalizes only the new and resized cells, and routes
-the changed nets. No path that a mode times runs through the trees, so no
-slack changes. On route-16's ECO database it found the 2.583 ns pin,
-inserted 4 buffers in 3 nets and resized 1 cell (7 nets to reroute), and
-the fanout check now reads its database. ``make signoff`` at 7592b16 went
+the changed nets. No path that a mode times runs through the trees. On
+route-16's ECO database it found the 2.583 ns pin, inserted 4 buffers in
+3 nets and resized 1 cell (7 nets to reroute), and the fanout check now
+reads its database. ``make signoff`` at 7592b16 went
 on from that stage in route-16's build folder at 22:44:24.
+
+
+11. The constant-net repair and the second sign-off
+===================================================
+
+The stage ran from 22:44:24 to 23:16:24: the repair session 1 minute, the
+detailed route of the seven nets with its antenna check and the
+extraction 31 minutes, nearly all of it in the router's passes over the
+whole design. The route ended with no violations and no antenna
+violations. The fanout check found no net over the limit, and its
+per-corner sessions read::
+
+    stage fanout func    slow setup    0.286  tns        0.0  hold    0.122
+    stage fanout func    fast setup    1.324  tns        0.0  hold    0.048
+    stage fanout shift   slow setup    1.888  tns        0.0  hold    0.124
+    stage fanout shift   fast setup    6.762  tns        0.0  hold    0.034
+    stage fanout capture slow setup    1.849  tns        0.0  hold    0.107
+    stage fanout capture fast setup    6.762  tns        0.0  hold    0.034
+
+against +0.275 ns func setup at slow and +0.027 ns worst hold on the
+ECO's database, so the reroute and the new extraction moved the figures
+by up to 11 ps, each for the better. On the final database and the
+fanout stage's extraction, ``scripts/clock_skew.py`` read 0.538 ns for
+clk_core and 0.546 ns for the worst shift group (shift_clk1) at slow,
+every domain passing at every corner, and ``scripts/hold_area.py``
+counted 1,266 hold buffers, 1.82% of the standard-cell area. The final
+database was written at 23:16 and the GDS at 23:21:50, and ``make
+signoff`` wrote the stage digests (runs/route-16-digests.txt, now with
+the constants stage) and went on into ``signoff run``. The layout
+picture runs/route-16.png is of this final database.

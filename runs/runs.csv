@@ -30,3 +30,4 @@ route-15,eco,0.311,0.0,0.034,0,0,
 route-16,route,0.180,0.0,-0.522,0,0,
 route-16,eco,0.275,0.0,0.027,0,0,
 route-17,route,0.180,0.0,-0.522,0,0,
+route-16,fanout,0.286,0.0,0.034,0,0,
