@@ -135,7 +135,7 @@ def last_number(path, pattern):
 
 
 STAGES = ["synth", "floorplan", "scan", "pdn", "global", "place",
-          "cts", "groute", "route", "eco", "fanout", "final"]
+          "cts", "groute", "route", "eco", "constants", "fanout", "final"]
 STEPS = [(mode, corner) for mode in MODES for corner in ("slow", "fast")]
 SLACK = r"setup\s+(-?[0-9.]+)\s+tns\s+(-?[0-9.]+)\s+hold\s+(-?[0-9.]+)"
 
@@ -184,6 +184,8 @@ def overflow():
 def router_violations(stage):
     if stage == "route":
         paths = [f"{FLOW}/route/route.log"]
+    elif stage in ("constants", "fanout", "final") and os.path.exists(f"{FLOW}/constants/route.log"):
+        paths = [f"{FLOW}/constants/route.log"]
     else:
         paths = sorted(glob.glob(f"{FLOW}/eco/round*_route.log"))
     if not paths:
@@ -219,7 +221,7 @@ def row(run, stage):
     if STAGES.index(stage) >= STAGES.index("groute"):
         flow_overflow = overflow()
     if STAGES.index(stage) >= STAGES.index("route"):
-        drc = router_violations("route" if stage == "route" else "eco")
+        drc = router_violations(stage)
     if stage == "place":
         area = last_number(f"{FLOW}/place/check.rpt", r"placed_cell_area_um2\s+([0-9.]+)")
     elif stage == "final":
