@@ -332,10 +332,16 @@ stage::
 The route's six files are the database, the DEF and the four SPEF views.
 The tree stage ran a third time, in a scratch clone at a third path from
 the same placement, and gave the same three databases. route-17 then went
-on with ``make gds`` at 516ca49 in the same environment. Its ECO's
-intermediate files that existed when this was written (the clock detour
-list, both trim databases and the six repair databases of the first
-round) were each the same as route-16's.
+on with ``make gds`` at 516ca49 in the same environment, on its five
+cores. By 23:58 it had written, each byte for byte the same as
+route-16's: the clock detour lists of both rounds, the four trim
+databases, the six repair databases of the first round, and the first
+round's routed database, DEF and SPEF views (round1.odb, round1.def,
+round1.spef, round1.slow.spef). Its second round was still running when
+the work was handed in, so the ECO's final files, the later stages and
+the GDS were not compared. Its ``make gds`` at 516ca49 has no
+constant-net stage, so its final files will differ from route-16's until
+``make gds`` is run again in it at 7592b16.
 
 
 10. First sign-off and the constant-net repair
