@@ -428,3 +428,66 @@ database was written at 23:16 and the GDS at 23:21:50, and ``make
 signoff`` wrote the stage digests (runs/route-16-digests.txt, now with
 the constants stage) and went on into ``signoff run``. The layout
 picture runs/route-16.png is of this final database.
+
+
+12. Second sign-off, as far as it ran
+=====================================
+
+``signoff run signoff/brecon.toml -j 10 --record`` began at 23:22 on the
+final layout. When the work was handed in, every check had passed except
+the DRC deck, whose extra-rule parts were still running (the first of
+them for 25 minutes at 00:05), and the goals and record checks, which
+come after it. The lines of the checks that had ended are these::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 14 s
+    PASS  structure    6 of 6 items passed, 72 s
+    PASS  placement    3 of 3 items passed, 72 s
+    PASS  antenna      1 of 1 items passed, 138 s
+    PASS  bench        18 of 18 items passed, 195 s
+    PASS  grid         11 of 11 items passed, 209 s
+    PASS  equiv        6 of 6 items passed, 236 s
+    PASS  crossings    12 of 12 items passed, 237 s
+    PASS  parasitics   3 of 3 items passed, 290 s
+    PASS  electrical   28 of 28 items passed, 313 s
+    PASS  slack        63 of 63 items passed, 333 s
+    PASS  corners      15 of 15 items passed, 334 s
+    PASS  macros       11 of 11 items passed, 364 s
+    PASS  coverage     3 of 3 items passed, 382 s
+    PASS  clocks       39 of 39 items passed, 596 s
+    PASS  constrained  26 of 26 items passed, 597 s
+    PASS  exceptions   3 of 3 items passed, 597 s
+    PASS  sdc          32 of 32 items passed, 617 s
+    PASS  routing      6 of 6 items passed, 813 s
+    PASS  gatesim      24 of 24 items passed, 1032 s
+    PASS  power        5 of 5 items passed, 1098 s
+    PASS  ir           2 of 2 items passed, 1258 s
+    PASS  mutants      2 of 2 items passed, 1356 s
+    PASS  rtl          6 of 6 items passed, 1416 s
+    PASS  lvs          25 of 25 items passed, 1896 s
+
+The worst slack of sign-off's own timing tables (its ``worst`` lines, in
+ns) is given in the following table.
+
+=======  ================  ================  ================
+Mode     slow              typical           fast
+=======  ================  ================  ================
+func     +0.286 / +0.122   +1.266 / +0.092   +1.324 / +0.048
+shift    +1.888 / +0.124   +5.014 / +0.068   +6.762 / +0.034
+capture  +1.849 / +0.107   +5.014 / +0.068   +6.762 / +0.034
+=======  ================  ================  ================
+
+Each cell gives setup and hold. The project's own checks were run one by
+one with ``make check-NAME`` in route-16's clone while the deck ran, and
+each passed: clock_skew (0.538 ns core, 0.546 ns worst group, slow),
+hold_area (1.82%), chains (16 chains of 517 to 521 flops), tm2_spacing (0
+violations), floorplan, scan_enable, reset_x, scan_shift (16 chains, 649
+edges of each shift clock, on the final netlist), ir_drop (func 7.3 and
+7.2 mV, shift 9.6 and 12.4 mV on VDD and VSS, against 24 mV) and out_link
+(setup +1.080 ns at slow, +1.266 typical, +1.324 fast; hold +6.358 ns or
+more). ``make signoff`` runs them again after sign-off.
+
+Since the DRC deck had not ended, route-16's layout has no verdict and
+release 1.2 is not signed off. Its build folder holds every stage to the
+GDS.

@@ -22,7 +22,14 @@ clean clones with different paths and environments gave the same files
 through detailed routing (below); the later stages have not yet been
 compared in full. Its release run, route-16, is `make signoff` with
 nothing on its command line in a clean clone with an empty build folder
-(runs/route-16.rst). When this was written, its ECO had closed every mode and corner (+0.275 ns func setup at slow, +0.027 ns worst hold, 0.548 ns core and 0.562 ns worst shift-group skew at slow) and the constant-net repair and its second sign-off were running. Until route-16 ends in SIGNOFF PASS,
+(runs/route-16.rst). Its final layout (after the ECO and the constant-net repair) meets setup
+and hold in every mode and corner in sign-off's own tables (+0.286 ns func
+setup at slow, +0.034 ns worst hold), with 0.538 ns of core and 0.546 ns of
+worst shift-group skew at slow and 1.82% hold buffers. When the work was
+handed in, its sign-off had passed 27 checks, LVS, slack, electrical, IR
+drop, the bench, gatesim and the mutants among them, and every project
+check had passed when run one by one, but the DRC deck was still running,
+so the layout has no verdict (runs/route-16.rst, section 12). Until route-16 ends in SIGNOFF PASS,
 release 1.1 below stays the signed-off release.
 
 route-17, the same flow in a second clean clone at another path, started
@@ -211,14 +218,13 @@ a flow stage.
 
 What stays open:
 
-* Release 1.2 has no verdict yet. route-16's layout after the constant-net
-  repair was in its stage route and had not reached sign-off when the work
-  was handed in, so its sign-off (about 2 to 4 hours, most of it in the
-  DRC deck) is the next step: `make signoff` in a clean clone of 7592b16 or
-  later, with route-16's build folder as build/, goes on from the stage
-  that it reached. From an empty build folder the whole run takes about
-  5 hours to the GDS on this machine (runs/route-16.rst, section 6) and
-  then the sign-off.
+* Release 1.2 has no verdict yet: route-16's sign-off was stopped in the
+  DRC deck when the work was handed in. The next step is `make signoff` in
+  a clean clone of 7592b16 or later with route-16's build folder as
+  build/, which finds every stage built and runs the sign-off again (about
+  2 to 4 hours, most of it in the DRC deck) and the project's checks. From
+  an empty build folder the whole run takes about 5 hours to the GDS on
+  this machine (runs/route-16.rst, section 6) and then the sign-off.
 * route-17 repeated route-16 through detailed routing and through the
   ECO's first-round repair files; its later stages had not ended at
   hand-in, so the ECO, the final database and the GDS are not yet shown to
