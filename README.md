@@ -15,12 +15,12 @@ with top module `brecon_chip`, a 90-pad ring and ten SRAM macros.
 ![Signed-off layout of release 1.1, run route-14](runs/route-14.png)
 
 **Release 1.2, commit 7592b16, is the release in progress, not yet signed
-off.** Its flow is built to rebuild its layout exactly: every stage's
-result depends only on the committed files and the previous stage's
+off.** Its flow is meant to rebuild its layout exactly: every stage's
+result should depend only on the committed files and the previous stage's
 result, not on the session, the path or the environment. Two runs in
 clean clones with different paths and environments gave the same files
-through detailed routing (below); the later stages have not yet been
-compared in full. Its release run, route-16, is `make signoff` with
+through detailed routing and through the ECO's first round (below); the
+later stages have not yet been compared. Its release run, route-16, is `make signoff` with
 nothing on its command line in a clean clone with an empty build folder
 (runs/route-16.rst). Its final layout (after the ECO and the constant-net repair) meets setup
 and hold in every mode and corner in sign-off's own tables (+0.286 ns func
@@ -38,7 +38,10 @@ environment's size) and on other cores, gave the same sha256 as route-16
 for every file that synthesis, floorplan, scan insertion, grid, global
 placement, placement, the three tree steps, global routing and detailed
 routing hand on, the routed DEF and the four SPEF views included
-(runs/route-16.rst, section 5). route-17 then went on to the ECO and the GDS on five cores.
+(runs/route-16.rst, section 5). route-17 then went on into the ECO on its
+five cores, and its first round's repair, routed database, DEF and SPEF
+views and its second round's trims were byte for byte route-16's; it had
+not ended when the work was handed in (section 9).
 
 route-16 was started at commit 194bf8f. Its ECO stopped at the shift
 trim's own guard (a clock mux pin 0.228 ns of wire from its driver), and
