@@ -235,8 +235,9 @@ What stays open:
 * The unit report, the integration notes and the hand-off manifest still
   carry route-14's figures (release 1.1); those of 1.2 follow its
   sign-off.
-* The worst shift-group skew of route-16 after its ECO is shift_clk1 at
-  0.562 ns at slow, 38 ps inside the limit (route-14: shift_clk3, 12 ps).
+* The worst shift-group skew of route-16's final layout is shift_clk1 at
+  0.546 ns at slow, 54 ps inside the limit (route-14: shift_clk3, 12 ps),
+  and the core's is 0.538 ns.
   The shift-group branches of group 1 share one buffer 1.5 mm from the
   bx_1 mux, so the trim works across a long wire there.
 * The ECO's own electrical repair still leaves the constant trees of
