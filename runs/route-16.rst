@@ -491,3 +491,31 @@ more). ``make signoff`` runs them again after sign-off.
 Since the DRC deck had not ended, route-16's layout has no verdict and
 release 1.2 is not signed off. Its build folder holds every stage to the
 GDS.
+
+
+13. Stage table and hand-off views
+==================================
+
+``make stage-timing`` in route-16's clone, run while the DRC deck ran,
+timed each stage's database in every mode at the slow and fast corners,
+one session each (setup / hold in ns; placement and the tree stage on
+the placement estimate, global route on its own estimate, the later
+stages on their extraction).
+
+=======  ===================  ===================  ===================  ===================  ===================  ===================
+Stage    func slow            func fast            shift slow           shift fast           capture slow         capture fast
+=======  ===================  ===================  ===================  ===================  ===================  ===================
+place    -3.838 / -0.545      -0.781 / -0.233      +2.633 / +0.231      +6.545 / +0.068      +2.633 / -0.545      +6.545 / -0.233
+cts      +0.374 / +0.065      +1.222 / +0.050      +2.004 / +0.059      +6.505 / +0.050      +2.004 / +0.055      +6.505 / +0.049
+groute   -0.018 / +0.005      +1.191 / -0.037      +1.701 / -0.165      +6.465 / -0.179      +1.687 / -0.166      +6.090 / -0.105
+route    +0.180 / -0.239      +1.179 / -0.116      +1.955 / -0.522      +6.785 / -0.186      +1.851 / -0.522      +6.785 / -0.186
+eco      +0.275 / +0.122      +1.324 / +0.048      +1.885 / +0.123      +6.762 / +0.027      +1.842 / +0.096      +6.762 / +0.027
+fanout   +0.286 / +0.122      +1.324 / +0.048      +1.888 / +0.124      +6.762 / +0.034      +1.849 / +0.107      +6.762 / +0.034
+=======  ===================  ===================  ===================  ===================  ===================  ===================
+
+The placement's func figures include the output link, which reads about
+4 ns short before the forwarded clock has a tree. ``make handoff`` wrote
+and checked the hand-off views of the final layout (``handoff-check: 7 of
+7 views pass``); their manifest is runs/route-16-manifest.txt. The SPEF
+views of the hand-off have the same sha256 as the flow's own, since both
+are now written without a date.
