@@ -31,3 +31,6 @@ route-16,route,0.180,0.0,-0.522,0,0,
 route-16,eco,0.275,0.0,0.027,0,0,
 route-17,route,0.180,0.0,-0.522,0,0,
 route-16,fanout,0.286,0.0,0.034,0,0,
+route-16,place,-3.838,-57.3,-0.545,,,
+route-16,cts,0.374,0.0,0.050,,,
+route-16,groute,-0.082,-0.5,-0.039,0,,
