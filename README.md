@@ -232,9 +232,11 @@ What stays open:
   ECO's first-round repair files; its later stages had not ended at
   hand-in, so the ECO, the final database and the GDS are not yet shown to
   repeat.
-* The unit report, the integration notes and the hand-off manifest still
-  carry route-14's figures (release 1.1); those of 1.2 follow its
-  sign-off.
+* route-16's unit report (runs/units-05.rst: 89.83 mW in func, 218.72 mW
+  in shift, 48.91 mW in capture at typical), stage table and hand-off
+  manifest (runs/route-16-manifest.txt) were made while its DRC deck ran.
+  The targets table below and the integration notes still carry
+  route-14's figures (release 1.1); those of 1.2 follow its sign-off.
 * The worst shift-group skew of route-16's final layout is shift_clk1 at
   0.546 ns at slow, 54 ps inside the limit (route-14: shift_clk3, 12 ps),
   and the core's is 0.538 ns.
