@@ -151,7 +151,7 @@ module brecon_core #(
     logic [7:0]                  late_pulse;
     logic [7:0]                  dropped_pulse;
     logic [7:0]                  malformed_pulse;
-    logic [7:0]                  header_accepted;
+    logic [7:0]                  header_seen;
     logic                        event_pulse;
     logic                        timeout_pulse;
     logic                        frame_pulse;
@@ -264,7 +264,7 @@ module brecon_core #(
             .late_pulse         (late_pulse[link]),
             .dropped_pulse      (dropped_pulse[link]),
             .malformed_pulse    (malformed_pulse[link]),
-            .header_accepted    (header_accepted[link])
+            .header_seen        (header_seen[link])
         );
     end
 
@@ -365,7 +365,7 @@ module brecon_core #(
         .free_slot        (free_slot),
         .reference_valid  (reference_valid),
         .reference_ts     (reference_ts),
-        .header_accepted  (header_accepted),
+        .header_seen      (header_seen),
         .stage_valid      (stage_valid),
         .stage_slot       (stage_slot),
         .request_valid    (request_valid),

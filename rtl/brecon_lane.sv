@@ -62,7 +62,7 @@ module brecon_lane #(
     output logic                          late_pulse,
     output logic                          dropped_pulse,
     output logic                          malformed_pulse,
-    output logic                          header_accepted
+    output logic                          header_seen
 );
 
     localparam int DEPTH = 512 / N_SLOTS;
@@ -120,7 +120,8 @@ module brecon_lane #(
     logic                 trailer_bad;
     logic                 drop_hit;
     logic                 count_late;
-    logic                 accept;
+    logic                 header_check;
+    logic                 header_join;
     logic                 write_table;
     logic                 write_fill;
     logic                 write_mask;
@@ -241,13 +242,21 @@ module brecon_lane #(
     assign trailer_good = word_ts == fragment_ts && word[19:12] == received;
     assign decode       = word_valid && state != WAIT;
 
+    // Every header of an enabled tile that opens a fragment, late or not,
+    // shows that the tile is sending, and restarts its count of misses from
+    // this check, ahead of any allocation that it requests.
+    assign header_check = decode && word_type == TYPE_HEADER && state != FILL && tile_enable;
+
+    // A header that joins an OPEN slot restarts the tile's fill count in it,
+    // so a fragment restarted with the same timestamp shows its own hits only.
+    assign header_join = header_check && !late && found;
+
     always_comb begin
         consume      = 1'b0;
         store        = 1'b0;
         drop_hit     = 1'b0;
         trailer_bad  = 1'b0;
         count_late   = 1'b0;
-        accept       = 1'b0;
         write_table  = 1'b0;
         write_fill   = 1'b0;
         write_mask   = 1'b0;
@@ -262,7 +271,6 @@ module brecon_lane #(
         // allocation answer
         if (state == WAIT && alloc_done) begin
             state_next = FILL;
-            accept     = 1'b1;
         end
         if (state == WAIT && alloc_late) begin
             state_next = LATE;
@@ -292,7 +300,6 @@ module brecon_lane #(
                             count_late = 1'b1;
                         end else if (found) begin
                             state_next = FILL;
-                            accept     = 1'b1;
                         end else begin
                             state_next = WAIT;
                         end
@@ -348,10 +355,10 @@ module brecon_lane #(
             update_mask        <= 1'b0;
             update_trunc       <= 1'b0;
         end else begin
-            update_valid       <= write_table;
-            update_slot        <= fragment_slot;
-            update_fill_enable <= write_fill;
-            update_fill        <= stored + 5'd1;
+            update_valid       <= write_table || header_join;
+            update_slot        <= header_join ? found_slot : fragment_slot;
+            update_fill_enable <= write_fill || header_join;
+            update_fill        <= header_join ? 5'd0 : stored + 5'd1;
             update_mask        <= write_mask;
             update_trunc       <= write_trunc;
         end
@@ -500,13 +507,13 @@ module brecon_lane #(
             dropped_pulse   <= 1'b0;
             malformed_pulse <= 1'b0;
             malformed_carry <= 1'b0;
-            header_accepted <= 1'b0;
+            header_seen     <= 1'b0;
         end else begin
             late_pulse      <= count_late;
             dropped_pulse   <= drop_hit;
             malformed_pulse <= malformed_count != 2'd0;
             malformed_carry <= malformed_count[1];
-            header_accepted <= accept;
+            header_seen     <= header_check;
         end
     end
 

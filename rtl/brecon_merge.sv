@@ -45,7 +45,7 @@ module brecon_merge #(
     output logic [11:0]                  reference_ts,
 
     // lanes and banks
-    input  logic [7:0]                   header_accepted,
+    input  logic [7:0]                   header_seen,
     input  logic [7:0]                   stage_valid,
     input  logic [7:0][SLOT_BITS-1:0]    stage_slot,
     input  logic [7:0]                   request_valid,
@@ -243,8 +243,10 @@ module brecon_merge #(
     end
 
     // A grant or a start makes a search result stale, because a new slot
-    // may be older and the order moves with R. Each stage drops its result
-    // for both, so a start needs three grant-free cycles since its read.
+    // may be older and the order moves with R. So does a tile that becomes
+    // expected, because each entry's ready bit was formed with the expected
+    // set of its read. Each stage drops its result for all three, so a start
+    // needs three cycles free of them since its read.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pair_q     <= '0;
@@ -255,7 +257,7 @@ module brecon_merge #(
             pair_q     <= pair_best;
             pair_fresh <= !start;
             quad_q     <= quad_best;
-            quad_fresh <= pair_fresh && !grant_valid && !start;
+            quad_fresh <= pair_fresh && !stale && !start;
         end
     end
 
@@ -278,6 +280,10 @@ module brecon_merge #(
     logic                  start_pending;
     logic [SLOT_BITS-1:0]  start_slot;
     logic [SLOT_BITS-1:0]  event_slot;
+    logic [7:0]            expected_q;
+    logic                  expected_gain;
+    logic                  expected_coming;
+    logic                  stale;
 
     // The table read port follows last cycle's winner while the merge is
     // idle and the emitting slot from the start on. The exact age test runs
@@ -314,17 +320,33 @@ module brecon_merge #(
         end
     end
 
+    // The expected set gains a tile in the cycle after a header of an absent
+    // tile was seen, and the gain itself shows in the cycle after that. Both
+    // cycles make the decisions in flight stale, so a start never stands on
+    // an expected set older than a header checked before the start's cycle.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            expected_q <= '0;
+        end else begin
+            expected_q <= expected;
+        end
+    end
+
+    assign expected_gain   = (expected & ~expected_q) != '0;
+    assign expected_coming = (header_seen & absent) != '0;
+    assign stale           = grant_valid || expected_gain || expected_coming;
+
     assign ready = phase == IDLE
                 && !start_pending
                 && run
                 && winner.valid
                 && quad_fresh
-                && !grant_valid
+                && !stale
                 && (winner.ready || (aged && aged_slot == winner.slot));
 
-    // The allocator holds off while a start is pending, and a grant made in
-    // the cycle before it still cancels it.
-    assign start    = start_pending && !grant_valid;
+    // The allocator holds off while a start is pending, and a grant or a
+    // change of the expected set in the cycle before it still cancels it.
+    assign start    = start_pending && !stale;
     assign hold     = start_pending;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -450,7 +472,7 @@ module brecon_merge #(
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 miss[tile] <= '0;
-            end else if (header_accepted[tile]) begin
+            end else if (header_seen[tile]) begin
                 miss[tile] <= '0;
             end else if (snapshot_done && event_enabled[tile]) begin
                 if (event_mask[tile]) begin
