@@ -18,7 +18,7 @@ read_db $build_dir/final/brecon.odb
 # that the arcs start at the pad pins and out_clk is timed from clk_core.
 read_sdc $work_dir/func_model.sdc
 set_propagated_clock [all_clocks]
-read_spef $build_dir/eco/brecon.$corner.spef
+read_spef $build_dir/fanout/brecon.$corner.spef
 
 write_timing_model -library_name brecon_chip_$corner -cell_name brecon_chip \
     $handoff_dir/brecon_chip_$corner.lib
