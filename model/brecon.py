@@ -537,6 +537,10 @@ class EventBuilder:
         # A header inside a fragment closes the old one first.
         self.close_truncated(lane, tile)
 
+        # Any header shows that the tile is sending, late or not.
+        self.absent[tile] = False
+        self.misses[tile] = 0
+
         # late check
         self.release(time)
         self.expire_reference(time)
@@ -559,8 +563,8 @@ class EventBuilder:
                 self.base = (timestamp - 2048) % TIMESTAMP_MODULUS
             self.table[match] = Slot(state=OPEN, timestamp=timestamp, alloc_time=time)
 
-        self.absent[tile] = False
-        self.misses[tile] = 0
+        # A fragment restarted with the same timestamp keeps its own hits only.
+        self.table[match].fill[tile] = 0
         lane.state = "fill"
         lane.slot = match
         lane.timestamp = timestamp

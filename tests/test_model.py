@@ -272,6 +272,43 @@ def test_absent_tile_is_expected_again_after_its_header():
     assert timed_out(result.events[6])
 
 
+def test_late_header_makes_absent_tile_expected_again():
+    arrivals = []
+    for event in range(22):
+        for tile in range(brecon.TILES):
+            if tile == 1 and 6 <= event < 10:
+                continue
+            start = 3000 * event + (152 if tile == 1 else 0)
+            arrivals += fragment(start, tile, 10 * event, 1)
+    result = build(arrivals)
+
+    masks = [header_mask(event) for event in result.events]
+    assert masks == [0xFF] * 6 + [0xFD] * 5 + [0xFF] * 11
+    assert [timed_out(event) for event in result.events[10:]] == [False] * 12
+    assert bool((tile_words(result.events[10])[1] >> 24) & 1)
+    assert not any((tile_words(event)[1] >> 24) & 1 for event in result.events[11:])
+    assert result.counters["late"] == 1
+
+
+@pytest.mark.parametrize("new_hits", [0, 1, 3])
+def test_restarted_fragment_shows_its_own_hits_only(new_hits):
+    first = fragment(0, 6, 30, 4)[:5]
+    second = fragment(5 * WORD_TIME, 6, 30, new_hits)
+    arrivals = first + second
+    for tile in range(brecon.TILES):
+        if tile != 6:
+            arrivals += fragment(0, tile, 30, 0)
+    result = build(arrivals)
+    event = result.events[0]
+    word = tile_words(event)[6]
+
+    assert (word & 0xFF) == new_hits
+    assert (word >> 25) & 1
+    assert header_mask(event) == 0xFF
+    hits = [entry for entry in event.words[1:] if entry >> 30 == 2]
+    assert hits == [word for _, _, word in second[1:1 + new_hits]]
+
+
 @pytest.mark.parametrize("slots, depth", DEPTHS[:2])
 def test_hits_beyond_depth_are_dropped_and_flagged(slots, depth):
     arrivals = []
