@@ -352,8 +352,6 @@
       fail($sformatf("%s: word count %0d, but %0d words follow the tiles", where, count, count - index));
 
     // header flags
-    if ((mask & ~tile_enable) != 8'h00)
-      fail($sformatf("%s: mask %h has a disabled tile", where, mask));
     if (!timed_out && (mask & expected) != expected)
       fail($sformatf("%s: mask %h misses expected tiles %h without the timeout flag", where, mask, expected));
 
@@ -416,12 +414,22 @@
       last_event_epoch = groups[group].epoch;
     end
 
-    if (groups[group].complete && (timed_out || mask != tile_enable))
+    if (groups[group].complete && (timed_out || (mask & tile_enable) != tile_enable))
       fail($sformatf("%s: mask %h, timeout %0d, where every tile had sent", where, mask, timed_out));
     if (groups[group].watch_latency &&
         core_cycle - groups[group].first_header_cycle > longint'(timeout_setting + latency_bound))
       fail($sformatf("%s: left %0d cycles after its first header", where,
                      core_cycle - groups[group].first_header_cycle));
+
+    // mask bits of tiles disabled at their header
+    for (int tile = 0; tile < 8; tile++) begin
+      int serial;
+      if (!mask[tile] || tile_enable[tile])
+        continue;
+      serial = clean_fragment(group, tile, -1);
+      if (serial < 0 || !fragments[serial].enabled)
+        fail($sformatf("%s: mask %h has tile %0d, which was disabled when its header arrived", where, mask, tile));
+    end
 
     // per tile against what was sent
     for (int tile = 0; tile < 8; tile++) begin
@@ -444,6 +452,8 @@
         serial = clean_fragment(group, tile, tile_serial[tile]);
         if (serial < 0)
           fail($sformatf("%s: mask bit %0d without a clean trailer", where, tile));
+        else if (!fragments[serial].enabled)
+          fail($sformatf("%s: mask %h has tile %0d, which was disabled when its header arrived", where, mask, tile));
         else begin
           int stored;
           stored = fragments[serial].hits < slot_depth ? fragments[serial].hits : slot_depth;
