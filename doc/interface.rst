@@ -86,7 +86,9 @@ Bits     Field        Value
 [31:29]  marker       3'b101
 [28]     timeout      1 when the final mask does not cover the tiles expected
                       at the start of emission
-[27:20]  mask         tiles whose clean trailer arrived
+[27:20]  mask         tiles whose clean trailer arrived, including a tile
+                      disabled before the emission started, which then has no
+                      tile word
 [19:12]  word count   every word of the event, this header included
 [11:0]   timestamp    bunch crossing of the event
 =======  ===========  ==========================================================
@@ -193,9 +195,10 @@ and the serializer starts frames. When it falls, an emission that has
 started completes, the frame being sent completes, and the output then stays
 idle while the slots keep filling.
 
-A write to TIMEOUT stores the value clamped to the range 8 to
-80 * (N_SLOTS - 4), and a read returns the stored value. The reset value is
-that maximum, given in the table for N_SLOTS = 24.
+A write to TIMEOUT stores bits [11:0] of the written value, clamped to the
+range 8 to 80 * (N_SLOTS - 4), and a read returns the stored value (a write
+of 32'h0000_1000 reads back 8). The reset value is that maximum, given in
+the table for N_SLOTS = 24.
 
 STATUS reads the live state. The lock bits are synchronized into the core.
 The expected bits are the enabled tiles that are not absent, the slot count
@@ -228,7 +231,8 @@ OVERFLOW   word that a receiver dropped because its FIFO was full, and every
 MALFORMED  grammar violation at a receiver, and trailer that failed its lane's
            check on timestamp or hit count, also in a fragment dropped as late
            or after a failed slot check
-LOCKLOSS   loss of lock at a receiver
+LOCKLOSS   loss of lock at a receiver through two violations in a row, not
+           through a reset
 =========  ======================================================================
 
 A late fragment counts only once, in LATE, and its hits are not counted in
@@ -242,10 +246,12 @@ The increments of LATE, DROPPED and MALFORMED are registered in the lane,
 and those of these three, OVERFLOW and LOCKLOSS once more beside the
 counters. A count that a lane finds therefore reaches its counter at the end
 of the second core cycle after the lane's decision. A count that a receiver
-finds reaches its counter within 7 core cycles of the clk_bx edge that finds
-it. That bound covers the two-flop synchronizer with a first sample that may
-miss, the two registers, and one cycle of delay when a lane's bad trailer
-and its receiver's violation arrive in one cycle.
+finds reaches its counter within 7 core cycles of the third clk_bx edge after
+the one that samples the word's last nibble at its pin, or of the fourth for
+the OVERFLOW count of a header that follows its ABORT. That bound covers the
+two-flop synchronizer with a first sample that may miss, the two registers,
+and one cycle of delay when a lane's bad trailer and its receiver's
+violation arrive in one cycle.
 
 8 Requests that meet
 ====================
@@ -356,8 +362,9 @@ R14  regs_counter proof                              A read that differs from ev
                                                      A simulation cannot reach 2^32 increments.
 R15  spi_regs, clear_meets_increment                 A clear that loses the increment of its own cycle or keeps
                                                      one of the cycle before.
-R16  timeout (tile 3 disabled), spi_regs, backlog    A mask or tile word for a disabled tile, or a frame while
-                                                     CTRL.run is 0.
+R16  timeout (tile 3 disabled), spi_regs, backlog    A mask bit of a tile that was disabled when its header
+                                                     arrived, a tile word for a tile disabled at the start of
+                                                     the emission, or a frame while CTRL.run is 0.
 R17  timeout, timeout_lowered and timeout_raised     An old event that stays after TIMEOUT is lowered, or a
                                                      timed-out event that loses its flag when it is raised.
 R18  reset_core, reset_bx, reset_spi, reset_all      A lost record of an untouched fragment, a count, a torn SPI
@@ -379,11 +386,16 @@ Reset       During the reset                                   First access afte
 ==========  =================================================  ======================================================
 rst_core_n  Output idle and out_clk low. Link words are        The core reset ends 2 to 3 core cycles after the pad
             dropped without a count. An SPI read returns 0,    rises. Registers read their reset values and counters
-            and an SPI write is lost. Events in the chip are   0. An SPI request that rises after the end is served,
-            lost. The SPI domain and receiver lock are kept.   and one that rose before it is ignored. Each receiver
-                                                               writes again from the first header after its FIFO
-                                                               write side sees the end. out_clk first rises at the
-                                                               first core edge after the end.
+            and an SPI write is lost. Events in the chip are   0. An SPI request that rises after the first core
+            lost. The SPI domain and receiver lock are kept.   edge that follows the end is served, and one that
+                                                               rose before that edge is ignored, so a read whose
+                                                               edge 8, or a write whose edge 48, comes within 4
+                                                               core cycles after the pad rises may be ignored. Such
+                                                               a read returns 0, and such a write is lost without
+                                                               any sign. Each receiver writes again from the first
+                                                               header after its FIFO write side sees the end.
+                                                               out_clk first rises at the first core edge after the
+                                                               end.
 rst_bx_n    Link words are dropped without a count, every      Each receiver starts unlocked, locks after four idle
             receiver loses lock, and each lane closes its      words at one phase, and accepts the first header
             open fragment as truncated. The output, the SPI    after that. The core runs on throughout.

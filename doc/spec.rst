@@ -255,8 +255,8 @@ rst_spi_n    SPI bit counter, shift register and request flag        registers a
 During rst_core_n the outputs out_d, out_frame and out_clk are low. Events
 that are in the slot table or in the framer when rst_core_n asserts are
 lost. An event that loses a tile through rst_bx_n completes through the
-other tiles or by timeout, with that tile marked truncated if any of its
-hits were stored.
+other tiles or by timeout, with that tile marked truncated if its header
+had joined the event.
 
 5.2 Minimum length
 ------------------
@@ -378,8 +378,8 @@ IN     idle or other type-00 word   violation, ABORT written                    
 
 Each violation counts one malformed word. On the second violation in two
 consecutive words the receiver also loses lock, writes an ABORT if it is in
-state IN, and counts one lock loss. Reserved fields of headers and trailers
-are ignored.
+state IN, drops the word itself, and counts one lock loss. Reserved fields
+of headers and trailers are ignored.
 
 6.3 Malformed and lost words
 ----------------------------
@@ -411,9 +411,13 @@ without a count, and the next header then closes the fragment in the lane.
 The hit count of a trailer is compared modulo 256 with the hits received,
 dropped hits included. The lane checks the trailer of every fragment whose
 header an enabled tile sent, including a fragment dropped as late or after
-a failed slot check. The hits of a late fragment are not
-counted in DROPPED, because the fragment is counted once in LATE. A closed truncated fragment never sets the tile's mask
-bit, so a set mask bit always means a clean trailer.
+a failed slot check. The hits of a late fragment are not counted in
+DROPPED, because the fragment is counted once in LATE.
+
+A fragment that is cut or fails its trailer check never sets the tile's
+mask bit, and a set mask bit always means a clean trailer. A fragment that
+lost hits beyond D words and ends in a clean trailer sets it, and the tile
+is marked truncated.
 
 A lane whose tile is disabled pops and discards every word, so its FIFO
 never fills, and makes no lookup, allocation or count. The enable is sampled
@@ -718,13 +722,14 @@ the request is low. rst_spi_n clears the request but not these holding
 registers, so an access that the core has already seen never has its
 address or data changed underneath it. The core detects the rising request
 through a two-flop synchronizer reset to 1, so a request that is already
-high when the core reset ends is ignored. It then performs the access in one
-core cycle. For a read it captures the register into a read holding
-register, which rst_core_n does not clear, and raises rdata_valid. The SPI
-side synchronizes rdata_valid into spi_sclk and at rising edge 16 loads the
-read holding register into its shift register if rdata_valid is high, or 0
-otherwise. The read therefore returns either the register value or 0, never
-a mixture. The core lowers rdata_valid when it sees the request fall.
+high at the first core edge after the core reset ends is ignored. It then
+performs the access in one core cycle. For a read it captures the register
+into a read holding register, which rst_core_n does not clear, and raises
+rdata_valid. The SPI side synchronizes rdata_valid into spi_sclk and at
+rising edge 16 loads the read holding register into its shift register if
+rdata_valid is high, or 0 otherwise. The read therefore returns either the
+register value or 0, never a mixture. The core lowers rdata_valid when it
+sees the request fall.
 
 The request reaches the core within 4 core cycles, and rdata_valid reaches
 the SPI side within 3 spi_sclk edges, which is well inside the 8 periods
