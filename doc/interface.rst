@@ -316,15 +316,21 @@ R17  SPI write to TIMEOUT                   Applies from the next core cycle to 
                                             out.
 R18  Reset of one domain during a           Never tears the transfer, as given in section 9.
      transfer between clocks
+R19  Header of an absent tile and the       A header checked before the start's cycle delays the
+     start of the emission of the oldest    start until the tile is expected, so the slot waits for
+     slot                                   the tile's trailer or its timeout. A header checked in
+                                            the start's cycle makes the tile expected from the next
+                                            event on, and a header of the slot's own timestamp is
+                                            then treated as in R5.
 ===  =====================================  ==========================================================
 
 8.2 Checks
 ----------
 
-Each case is covered by a testbench check or a formal proof, as given in the
-following table. Testbench runs are named by their test argument and the
-part of a run by its task in the testbench. The proofs stand in ``formal/``
-and run with ``make formal``.
+Each case except R19 is covered by a testbench check or a formal proof, as
+given in the following table. Testbench runs are named by their test
+argument and the part of a run by its task in the testbench. The proofs
+stand in ``formal/`` and run with ``make formal``.
 
 ===  ==============================================  ==============================================================
 Id   Check                                           What fails
@@ -370,6 +376,7 @@ R17  timeout, timeout_lowered and timeout_raised     An old event that stays aft
 R18  reset_core, reset_bx, reset_spi, reset_all      A lost record of an untouched fragment, a count, a torn SPI
                                                      read or write, or a register access that fails in the
                                                      first frame after the reset.
+R19  none                                            No run or proof covers this case.
 ===  ==============================================  ==============================================================
 
 9 Resets at the ports

@@ -417,7 +417,10 @@ DROPPED, because the fragment is counted once in LATE.
 A fragment that is cut or fails its trailer check never sets the tile's
 mask bit, and a set mask bit always means a clean trailer. A fragment that
 lost hits beyond D words and ends in a clean trailer sets it, and the tile
-is marked truncated.
+is marked truncated. A header that restarts a fragment with the same
+timestamp joins the same slot and restarts the tile's fill count there, so
+the tile word carries the new fragment's hits only and is flagged
+truncated.
 
 A lane whose tile is disabled pops and discards every word, so its FIFO
 never fills, and makes no lookup, allocation or count. The enable is sampled
@@ -610,11 +613,22 @@ before the 16-bit age wraps and ages over 65,535 still count. The oldest
 slot is also tested exactly, with age >= TIMEOUT, beside the search, so a
 slot older than a lowered TIMEOUT leaves as soon as it is the oldest.
 
-A tile misses an event when it is enabled and its bit in the event's final
-mask (section 8.6) is clear. A tile that misses four events in a row becomes
-absent and is not expected from the next event on. Its next header that is
-not late makes it expected again and restarts its count of misses. After
-reset no tile is absent.
+A tile misses an event when it is enabled at the start of its emission and
+its bit in the event's final mask (section 8.6) is clear. A tile that misses
+four events in a row becomes absent and is not expected from the next event
+on. Every header of an enabled tile, late or not, restarts its count of
+misses and makes the tile expected again if it was absent, so a tile that
+sends no headers stays absent. After reset no tile is absent.
+
+The count restarts at the header's check in C1, before any allocation that
+the header requests, so the slot that an absent tile's header opens waits
+for that tile. A tile that becomes expected makes the start decisions in
+flight stale, as a grant does (section 7.3), and no emission starts in the
+4 cycles after the check of an absent tile's header. An emission that starts
+after the cycle of that check therefore always expects the tile. A header
+checked in the cycle in which the emission of its slot starts counts from
+the next event. Its hits see EMIT and are dropped (section 8.3), and the
+event in emission counts as the tile's first miss.
 
 8.6 Emission
 ------------
