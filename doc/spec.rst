@@ -255,8 +255,8 @@ rst_spi_n    SPI bit counter, shift register and request flag        registers a
 During rst_core_n the outputs out_d, out_frame and out_clk are low. Events
 that are in the slot table or in the framer when rst_core_n asserts are
 lost. An event that loses a tile through rst_bx_n completes through the
-other tiles or by timeout, with that tile marked truncated if any of its
-hits were stored.
+other tiles or by timeout, with that tile marked truncated if its header
+had joined the event.
 
 5.2 Minimum length
 ------------------
@@ -378,8 +378,8 @@ IN     idle or other type-00 word   violation, ABORT written                    
 
 Each violation counts one malformed word. On the second violation in two
 consecutive words the receiver also loses lock, writes an ABORT if it is in
-state IN, and counts one lock loss. Reserved fields of headers and trailers
-are ignored.
+state IN, drops the word itself, and counts one lock loss. Reserved fields
+of headers and trailers are ignored.
 
 6.3 Malformed and lost words
 ----------------------------
@@ -411,9 +411,16 @@ without a count, and the next header then closes the fragment in the lane.
 The hit count of a trailer is compared modulo 256 with the hits received,
 dropped hits included. The lane checks the trailer of every fragment whose
 header an enabled tile sent, including a fragment dropped as late or after
-a failed slot check. The hits of a late fragment are not
-counted in DROPPED, because the fragment is counted once in LATE. A closed truncated fragment never sets the tile's mask
-bit, so a set mask bit always means a clean trailer.
+a failed slot check. The hits of a late fragment are not counted in
+DROPPED, because the fragment is counted once in LATE.
+
+A fragment that is cut or fails its trailer check never sets the tile's
+mask bit, and a set mask bit always means a clean trailer. A fragment that
+lost hits beyond D words and ends in a clean trailer sets it, and the tile
+is marked truncated. A header that restarts a fragment with the same
+timestamp joins the same slot and restarts the tile's fill count there, so
+the tile word carries the new fragment's hits only and is flagged
+truncated.
 
 A lane whose tile is disabled pops and discards every word, so its FIFO
 never fills, and makes no lookup, allocation or count. The enable is sampled
@@ -606,11 +613,22 @@ before the 16-bit age wraps and ages over 65,535 still count. The oldest
 slot is also tested exactly, with age >= TIMEOUT, beside the search, so a
 slot older than a lowered TIMEOUT leaves as soon as it is the oldest.
 
-A tile misses an event when it is enabled and its bit in the event's final
-mask (section 8.6) is clear. A tile that misses four events in a row becomes
-absent and is not expected from the next event on. Its next header that is
-not late makes it expected again and restarts its count of misses. After
-reset no tile is absent.
+A tile misses an event when it is enabled at the start of its emission and
+its bit in the event's final mask (section 8.6) is clear. A tile that misses
+four events in a row becomes absent and is not expected from the next event
+on. Every header of an enabled tile, late or not, restarts its count of
+misses and makes the tile expected again if it was absent, so a tile that
+sends no headers stays absent. After reset no tile is absent.
+
+The count restarts at the header's check in C1, before any allocation that
+the header requests, so the slot that an absent tile's header opens waits
+for that tile. A tile that becomes expected makes the start decisions in
+flight stale, as a grant does (section 7.3), and no emission starts in the
+4 cycles after the check of an absent tile's header. An emission that starts
+after the cycle of that check therefore always expects the tile. A header
+checked in the cycle in which the emission of its slot starts counts from
+the next event. Its hits see EMIT and are dropped (section 8.3), and the
+event in emission counts as the tile's first miss.
 
 8.6 Emission
 ------------
@@ -718,13 +736,14 @@ the request is low. rst_spi_n clears the request but not these holding
 registers, so an access that the core has already seen never has its
 address or data changed underneath it. The core detects the rising request
 through a two-flop synchronizer reset to 1, so a request that is already
-high when the core reset ends is ignored. It then performs the access in one
-core cycle. For a read it captures the register into a read holding
-register, which rst_core_n does not clear, and raises rdata_valid. The SPI
-side synchronizes rdata_valid into spi_sclk and at rising edge 16 loads the
-read holding register into its shift register if rdata_valid is high, or 0
-otherwise. The read therefore returns either the register value or 0, never
-a mixture. The core lowers rdata_valid when it sees the request fall.
+high at the first core edge after the core reset ends is ignored. It then
+performs the access in one core cycle. For a read it captures the register
+into a read holding register, which rst_core_n does not clear, and raises
+rdata_valid. The SPI side synchronizes rdata_valid into spi_sclk and at
+rising edge 16 loads the read holding register into its shift register if
+rdata_valid is high, or 0 otherwise. The read therefore returns either the
+register value or 0, never a mixture. The core lowers rdata_valid when it
+sees the request fall.
 
 The request reaches the core within 4 core cycles, and rdata_valid reaches
 the SPI side within 3 spi_sclk edges, which is well inside the 8 periods
