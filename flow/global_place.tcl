@@ -28,12 +28,17 @@ set_dont_touch [get_cells u_core.u_clkctl.u_shift_buf_*]
 # settled placement: at 64% placement repair ended at -1.94 ns, at 25% at
 # -0.75 ns. Should it still abort, make reruns this stage with
 # PLACE_MODE=routability.
+#
+# The reweight's repair buffers are not kept. On the netlist of the absent
+# tile repairs they added 17% of cell area at 24% overflow, raised the
+# target density from 0.50 to 0.58 and the placer diverged (GPL-0305),
+# which left only the routability-driven fallback.
 set timing_drive {-timing_driven}
 if {[info exists ::env(PLACE_MODE)] && $::env(PLACE_MODE) eq "routability"} {
     set timing_drive {}
 }
 
-global_placement {*}$timing_drive -timing_driven_net_reweight_overflow {25} -routability_driven -density $place_density \
+global_placement {*}$timing_drive -timing_driven_net_reweight_overflow {25} -keep_resize_below_overflow 0 -routability_driven -density $place_density \
     -pad_left 1 -pad_right 1
 
 # Buffers kept from the timing-driven repair join the supplies
