@@ -183,16 +183,16 @@ groups as follows:
   and the registers of out_clk and out_frame in group 0
 
 The two divider flops of section 3.2 are clocked by scan_clk and belong to
-no group. Synthesis of commit 38849c0 puts the flops into the groups as
-given in the following table.
+no group. Synthesis and scan insertion of commit 03312e2 put the flops into
+the groups as given in the following table (the chains of route-19).
 
 =====  =====
 Group  Flops
 =====  =====
-0      2,052
-1      2,059
-2      2,045
-3      2,057
+0      2,083
+1      2,082
+2      2,068
+3      2,080
 =====  =====
 
 Because the groups are clocked 10 ns apart, scan_en cannot be timed into
@@ -1055,7 +1055,10 @@ A link delivers at most one word every 24 core cycles, and a lane pops at
 most one word every other cycle. A lane loses at most 8 cycles per word to
 bank arbitration among nine requesters. A header loses at most 10 cycles to
 the allocator: one pending cycle, 7 grants to other lanes and the two grant
-cycles that an emission start blocks. The Gray pointer crossing adds up to 3
+cycles that an emission start blocks. A start that is cancelled because a
+tile has become expected (section 8.5) blocks the same two cycles, which
+happens only when an absent tile returns or an enable is set, and adds 2
+cycles for each such change. The Gray pointer crossing adds up to 3
 cycles on each side. A FIFO of two words would carry the full rate, and four
 words ride out a lane stall of about 4 * 24 - 6 = 90 core cycles without
 loss. Longer stalls occur only when the slot table is full, which the

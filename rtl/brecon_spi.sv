@@ -111,7 +111,7 @@ module brecon_spi (
     //  Core side
     // ========================================================================
 
-    // Reset to 1, so a request already high when the core reset ends is ignored
+    // Reset to 1, so a request already high at the first edge out of reset is ignored
     brecon_sync2 #(.RESET_VALUE(1'b1)) u_request_sync (
         .clk   (core_clk),
         .rst_n (core_rst_n),
