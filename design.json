@@ -44,8 +44,8 @@
       "+test=workload",
       "+test=backlog",
       "+test=order",
-      "+test=timeout",
-      "+test=malformed",
+      "+test=timeout,absent_return,lagging_tile",
+      "+test=malformed,restart_empty",
       "+test=reset_core",
       "+test=reset_bx",
       "+test=reset_spi",

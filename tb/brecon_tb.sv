@@ -140,12 +140,14 @@ module brecon_tb;
   //  Run selection
   // ==========================================================================
 
-  string test_name   = "workload";
-  real   watchdog_us = 0.0;
-  bit    power_up    = 1'b0;
+  string   test_name       = "workload";
+  real     watchdog_us     = 0.0;
+  realtime watchdog_origin = 0.0;
+  bit      power_up        = 1'b0;
 
   initial begin
     int seed;
+    int part_start;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -166,31 +168,52 @@ module brecon_tb;
       #(1.0);
     end
 
-    case (test_name)
-      "workload":   run_workload();
-      "backlog":    run_backlog();
-      "order":      run_order();
-      "timeout":    run_timeout();
-      "malformed":  run_malformed();
-      "reset_core": run_reset(1'b1, 1'b0, 1'b0);
-      "reset_bx":   run_reset(1'b0, 1'b1, 1'b0);
-      "reset_spi":  run_reset(1'b0, 1'b0, 1'b1);
-      "reset_all":  run_reset(1'b1, 1'b1, 1'b1);
-      "spi_regs":   run_spi_regs();
-      "test_mode":  run_test_mode();
-      "wrap":       run_wrap();
-      default:      fail($sformatf("unknown run %s", test_name));
-    endcase
+    // A comma-separated list runs its parts in turn, each from a chip reset
+    part_start = 0;
+    for (int index = 0; index <= test_name.len(); index++)
+      if (index == test_name.len() || test_name.getc(index) == ",") begin
+        run_part(test_name.substr(part_start, index - 1));
+        part_start = index + 1;
+      end
 
     finish_bench();
   end
 
+  task automatic run_part(input string name);
+    watchdog_origin = $realtime;
+    if (name != test_name)
+      note($sformatf("part %s", name));
+    case (name)
+      "workload":      run_workload();
+      "backlog":       run_backlog();
+      "order":         run_order();
+      "timeout":       run_timeout();
+      "malformed":     run_malformed();
+      "reset_core":    run_reset(1'b1, 1'b0, 1'b0);
+      "reset_bx":      run_reset(1'b0, 1'b1, 1'b0);
+      "reset_spi":     run_reset(1'b0, 1'b0, 1'b1);
+      "reset_all":     run_reset(1'b1, 1'b1, 1'b1);
+      "spi_regs":      run_spi_regs();
+      "test_mode":     run_test_mode();
+      "wrap":          run_wrap();
+      "absent_return": run_absent_return();
+      "lagging_tile":  run_lagging_tile();
+      "restart_empty": run_restart_empty();
+      default:         fail($sformatf("unknown run %s", name));
+    endcase
+    parts_done++;
+  endtask
+
+  // Each part sets its own limit, counted from its start
   initial begin
-    wait (watchdog_us > 0.0);
-    #(watchdog_us * 1000.0);
-    fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, watchdog_us));
-    $display("BENCH FAIL");
-    $finish;
+    forever begin
+      #(1000.0);
+      if (watchdog_us > 0.0 && $realtime - watchdog_origin > watchdog_us * 1000.0) begin
+        fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, watchdog_us));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
   end
 
   task automatic finish_bench();

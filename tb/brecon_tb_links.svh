@@ -37,6 +37,7 @@
 
   // tainted: a word of it met a reset, so the chip may have cut it
   // exempt: the run cuts it on purpose, so its lost hits are not records lost
+  // restarted: its header cut an open fragment of the same event on its link
   typedef struct {
     int     tile;
     int     group;
@@ -46,6 +47,7 @@
     bit     tainted;
     bit     exempt;
     bit     enabled;
+    bit     restarted;
     longint header_cycle;
     longint trailer_cycle;
     int     delivered;
@@ -219,8 +221,10 @@
 
     case (entry.kind)
       KIND_HEADER: begin
-        if (link_open_serial[link] >= 0 && fragments[link_open_serial[link]].trailer_cycle < 0)
+        if (link_open_serial[link] >= 0 && fragments[link_open_serial[link]].trailer_cycle < 0) begin
           fragments[link_open_serial[link]].trailer_cycle = core_cycle;
+          fragments[serial].restarted = fragments[link_open_serial[link]].group == fragments[serial].group;
+        end
         fragments[serial].header_cycle = core_cycle;
         fragments[serial].enabled      = tile_enable[link];
         groups[fragments[serial].group].opened = 1'b1;
@@ -243,10 +247,13 @@
 
     group = fragments[serial].group;
     tile  = fragments[serial].tile;
-    if (!tile_enable[tile] || groups[group].kind == GROUP_NEVER)
+    if (!tile_enable[tile])
       return;
 
-    // a header that may have been dropped leaves the tile's absence open
+    // Every header of an enabled tile ends its absence and restarts its
+    // count of misses, a late one too. A header that may have been dropped
+    // leaves the tile's absence open.
+    tile_misses[tile] = 0;
     tile_headers[tile].push_back(core_cycle);
     if (tile_headers[tile].size() > 64)
       void'(tile_headers[tile].pop_front());
@@ -260,7 +267,7 @@
       absence_clear[tile] = core_cycle;
     end
 
-    if (fragments[serial].tainted)
+    if (fragments[serial].tainted || groups[group].kind == GROUP_NEVER)
       return;
     if (last_header_cycle >= 0 && core_cycle - last_header_cycle > longint'(timeout_setting) - 24)
       epoch++;
@@ -447,6 +454,7 @@
     entry.tainted       = 1'b0;
     entry.exempt        = 1'b0;
     entry.enabled       = 1'b0;
+    entry.restarted     = 1'b0;
     entry.header_cycle  = -1;
     entry.trailer_cycle = -1;
     entry.delivered     = -1;

@@ -314,6 +314,8 @@
       end
       return;
     end
+    if (exact_mode)
+      check_exact(where);
 
     // tile words and hits
     expected = 8'h00;
@@ -454,9 +456,11 @@
           if (tile_hits[tile] != stored)
             fail($sformatf("%s: tile %0d complete with %0d hits, sent %0d", where, tile,
                            tile_hits[tile], fragments[serial].hits));
-          if (tile_truncated[tile] != (fragments[serial].hits > slot_depth))
-            fail($sformatf("%s: tile %0d truncated flag %0d with a clean trailer and %0d hits", where,
-                           tile, tile_truncated[tile], fragments[serial].hits));
+          // a fragment that restarted in the slot of a cut one keeps its truncated flag
+          if (tile_truncated[tile] != (fragments[serial].hits > slot_depth || fragments[serial].restarted))
+            fail($sformatf("%s: tile %0d truncated flag %0d with a clean trailer and %0d hits%s", where,
+                           tile, tile_truncated[tile], fragments[serial].hits,
+                           fragments[serial].restarted ? " after a restart" : ""));
         end
       end else if (tile_hits[tile] > 0 && !tile_truncated[tile]) begin
         fail($sformatf("%s: tile %0d stored %0d hits without a trailer but is not truncated", where,
@@ -517,6 +521,118 @@
     serial = word_serial;
     return 1'b1;
   endfunction
+
+  // ==========================================================================
+  //  Exact event expectations
+  // ==========================================================================
+
+  logic [31:0] exact_words   [$];
+  int          exact_lengths [$];
+  bit          exact_mode    = 1'b0;
+
+  function automatic logic [31:0] event_header_word(input bit timed_out, input logic [7:0] mask,
+                                                    input int count, input int ts);
+    return {3'b101, timed_out, mask, 8'(count), 12'(ts)};
+  endfunction
+
+  function automatic logic [31:0] tile_word(input int tile, input bit truncated, input bit absent,
+                                            input int hits);
+    return {3'b110, 3'(tile), truncated, absent, 16'h0, 8'(hits)};
+  endfunction
+
+  // Tile t shows hits 0 to hits[t] - 1 of fragment serial[t]
+  function automatic void expect_event(input int ts, input bit timed_out, input logic [7:0] mask,
+                                       input logic [7:0] truncated, input logic [7:0] absent,
+                                       input int hits [8], input int serial [8]);
+    int count;
+    count = 1;
+    for (int tile = 0; tile < 8; tile++)
+      if (tile_enable[tile])
+        count += 1 + hits[tile];
+    exact_lengths.push_back(count);
+    exact_words.push_back(event_header_word(timed_out, mask, count, ts));
+    for (int tile = 0; tile < 8; tile++) begin
+      if (!tile_enable[tile])
+        continue;
+      exact_words.push_back(tile_word(tile, truncated[tile], absent[tile], hits[tile]));
+      for (int index = 0; index < hits[tile]; index++)
+        exact_words.push_back(hit_word(tile, index, serial[tile], ts));
+    end
+  endfunction
+
+  // Field by field against the next expected event, tile words found by walking both
+  function automatic void check_exact(input string where);
+    logic [31:0] reference [$];
+    logic [31:0] actual;
+    logic [31:0] wanted;
+    int          length;
+    int          position;
+    int          reference_position;
+    int          shown;
+    int          due;
+
+    if (exact_lengths.size() == 0) begin
+      fail($sformatf("%s: no further event was expected", where));
+      return;
+    end
+    length = exact_lengths.pop_front();
+    for (int index = 0; index < length; index++)
+      reference.push_back(exact_words.pop_front());
+
+    // event header
+    actual = event_words[0];
+    wanted = reference[0];
+    if (actual[11:0] != wanted[11:0])
+      fail($sformatf("%s: timestamp %0d, expected %0d", where, actual[11:0], wanted[11:0]));
+    if (actual[28] != wanted[28])
+      fail($sformatf("%s: timeout bit %0d, expected %0d", where, actual[28], wanted[28]));
+    if (actual[27:20] != wanted[27:20])
+      fail($sformatf("%s: mask %h, expected %h", where, actual[27:20], wanted[27:20]));
+    if (actual[19:12] != wanted[19:12])
+      fail($sformatf("%s: word count %0d, expected %0d", where, actual[19:12], wanted[19:12]));
+
+    // tile words and hits
+    position           = 1;
+    reference_position = 1;
+    while (reference_position < length) begin
+      wanted = reference[reference_position];
+      due    = wanted[28:26];
+      if (position >= event_words.size()) begin
+        fail($sformatf("%s: the event ends before the tile word of tile %0d", where, due));
+        return;
+      end
+      actual = event_words[position];
+      if (actual[31:29] != 3'b110 || actual[28:26] != wanted[28:26]) begin
+        fail($sformatf("%s: word %0d is %h where the tile word of tile %0d was expected", where, position,
+                       actual, due));
+        return;
+      end
+      if (actual[25] != wanted[25])
+        fail($sformatf("%s: tile %0d truncated flag %0d, expected %0d", where, due, actual[25], wanted[25]));
+      if (actual[24] != wanted[24])
+        fail($sformatf("%s: tile %0d absent flag %0d, expected %0d", where, due, actual[24], wanted[24]));
+      if (actual[23:8] != 16'h0)
+        fail($sformatf("%s: tile %0d reserved bits %h", where, due, actual[23:8]));
+      if (actual[7:0] != wanted[7:0])
+        fail($sformatf("%s: tile %0d shows %0d hits, expected %0d", where, due, actual[7:0], wanted[7:0]));
+      shown = actual[7:0] < wanted[7:0] ? actual[7:0] : wanted[7:0];
+      for (int index = 0; index < shown && position + 1 + index < event_words.size(); index++)
+        if (event_words[position + 1 + index] != reference[reference_position + 1 + index])
+          fail($sformatf("%s: tile %0d hit %0d is %h, expected %h", where, due, index,
+                         event_words[position + 1 + index], reference[reference_position + 1 + index]));
+      position           += 1 + actual[7:0];
+      reference_position += 1 + wanted[7:0];
+    end
+  endfunction
+
+  task automatic check_exact_done();
+    if (exact_lengths.size() != 0)
+      fail($sformatf("%0d expected events never left, the first of them with ts %0d", exact_lengths.size(),
+                     exact_words[0][11:0]));
+    exact_words.delete();
+    exact_lengths.delete();
+    exact_mode = 1'b0;
+  endtask
 
   // ==========================================================================
   //  Run-end checks

@@ -1,5 +1,5 @@
 // ============================================================================
-//  brecon_tb_runs.svh    The twelve runs of the testbench
+//  brecon_tb_runs.svh    The runs of the testbench
 // ============================================================================
 
   // ==========================================================================
@@ -12,8 +12,13 @@
   // The specification's minimum reset length
   localparam real RESET_NS = 100.0;
 
+  // Parts of a combined run finished so far
+  int parts_done = 0;
+
   task automatic start_chip(input bit aligned = 1'b0);
     logic [31:0] value;
+    int          longest;
+    int          remaining;
 
     monitor_on          = 1'b0;
     output_timing_armed = 1'b0;
@@ -23,8 +28,18 @@
     rst_core_n          = 1'b0;
     rst_bx_n            = 1'b0;
     rst_spi_n           = 1'b0;
+
+    // A later part of a combined run first brings every link back to one
+    // word boundary, so that it sees the link phases of a run of its own
+    longest = 0;
+    for (int link = 0; link < 8; link++)
+      if (link_current[link].nibbles - link_nibble[link] > longest)
+        longest = link_current[link].nibbles - link_nibble[link];
     for (int link = 0; link < 8; link++) begin
       clear_link(link);
+      remaining = link_current[link].nibbles - link_nibble[link];
+      if (parts_done > 0 && remaining < longest)
+        queue_word(link, IDLE_WORD, KIND_RAW, -1, longest - remaining);
       if (!aligned && link_phase[link] != 0)
         queue_word(link, IDLE_WORD, KIND_RAW, -1, link_phase[link]);
       queue_idles(link, 6);
@@ -1989,4 +2004,196 @@
       groups[group].watch_latency = 1'b1;
     end
     finish_traffic(groups[own_group].emitted != 0 ? 1 : 2, 0, 0, model_malformed + malformed, 0);
+  endtask
+
+  // ==========================================================================
+  //  Absent tiles and restarted fragments
+  // ==========================================================================
+
+  task automatic wait_emitted(input int group, input int limit);
+    longint start;
+    start = core_cycle;
+    while (groups[group].emitted == 0 && core_cycle - start < limit)
+      wait_cycles(16);
+  endtask
+
+  // Every tile opens an event of its own with a failing trailer, so all
+  // eight time out and every tile misses eight in a row. Tile 5 alone then
+  // sends a clean fragment, whose header makes it expected again before its
+  // slot can be judged complete.
+  task automatic run_absent_return();
+    localparam int FIRST_TS  = 12'h0C2;
+    localparam int RETURN_TS = 12'h0D6;
+    int group;
+    int serial    [8];
+    int hits      [8];
+    int shown     [8];
+    int malformed;
+
+    watchdog_us = 300.0;
+    bx_period   = 24.95;
+    start_chip();
+    set_timeout(200);
+    exact_mode = 1'b1;
+    malformed  = 0;
+
+    // eight events, one tile each
+    wait_links_drained();
+    for (int tile = 0; tile < 8; tile++) begin
+      group        = new_group(FIRST_TS + tile, GROUP_MUST);
+      hits[tile]   = random_range(0, 2);
+      serial[tile] = add_fragment(group, tile, hits[tile], FLAW_COUNT);
+      malformed++;
+    end
+
+    // The first four time out with every tile expected. From the fifth on
+    // no tile is expected, so those leave without the timeout flag.
+    for (int index = 0; index < 8; index++) begin
+      for (int tile = 0; tile < 8; tile++)
+        shown[tile] = tile == index ? hits[index] : 0;
+      expect_event(FIRST_TS + index, index < 4, 8'h00, 8'h01 << index, index < 4 ? 8'h00 : 8'hFF,
+                   shown, serial);
+    end
+    drain();
+    spi_expect(REG_STATUS, 32'h0000_0000, "STATUS expected tiles after eight missed events", 32'h0000_FF00);
+    spi_expect(REG_TIMEOUTS, 4, "TIMEOUTS after eight missed events");
+
+    // tile 5 returns
+    group     = new_group(RETURN_TS, GROUP_MUST);
+    hits      = '{default: 0};
+    hits[5]   = 2;
+    serial[5] = add_fragment(group, 5, hits[5]);
+    expect_event(RETURN_TS, 1'b0, 8'h20, 8'h00, 8'hDF, hits, serial);
+    drain();
+    note($sformatf("tile 5 trailer %0d core cycles after its header", fragments[serial[5]].trailer_cycle -
+                   fragments[serial[5]].header_cycle));
+
+    check_exact_done();
+    spi_expect(REG_STATUS, 32'h0000_2000, "STATUS expected tiles after tile 5 returned", 32'h0000_FF00);
+    spi_expect(REG_EVENTS, 9, "EVENTS");
+    check_counters(0, 0, 0, malformed, 0);
+  endtask
+
+  // Tile 1 sends each fragment LAG core cycles after the other tiles. While
+  // it is expected, its events wait for it. After four events without it,
+  // it is absent and its next fragment comes after its event has left. That
+  // late header must make it expected again for the events after it.
+  localparam int LAG = 152;
+
+  bit lag_noted = 1'b0;
+
+  task automatic lagging_event(input bit tile_sends, input bit tile_late, output int group);
+    int     serial [8];
+    int     hits   [8];
+    int     lagged;
+    int     edges;
+    int     words;
+    longint lag;
+
+    wait_links_drained();
+    wait_word_start(1);
+    group = new_group(next_ts(), GROUP_MUST);
+    hits  = '{default: 1};
+
+    // Link 1 starts its next word after 7 edges and link 0 after the rest of
+    // its current word. Whole idle words on link 1 set the lag.
+    edges = 7 - (link_current[0].nibbles - link_nibble[0]);
+    words = int'($floor((LAG * core_period / bx_period - edges) / 8.0 + 0.5));
+    for (int tile = 0; tile < 8; tile++)
+      if (tile != 1)
+        serial[tile] = add_fragment(group, tile, 1);
+    if (tile_sends && tile_late)
+      serial[1] = add_fragment(new_group(groups[group].ts, GROUP_NEVER), 1, 1, FLAW_NONE, words);
+    else if (tile_sends)
+      serial[1] = add_fragment(group, 1, 1, FLAW_NONE, words);
+    else
+      serial[1] = -1;
+    lagged = serial[1];
+
+    if (!tile_sends || tile_late)
+      hits[1] = 0;
+    if (tile_late) begin
+      expect_event(groups[group].ts, 1'b0, 8'hFD, 8'h00, 8'h02, hits, serial);
+    end else if (!tile_sends) begin
+      expect_event(groups[group].ts, 1'b1, 8'hFD, 8'h00, 8'h00, hits, serial);
+    end else begin
+      expect_event(groups[group].ts, 1'b0, 8'hFF, 8'h00, 8'h00, hits, serial);
+    end
+
+    wait_emitted(group, timeout_setting + OUTPUT_LATENCY);
+    if (tile_sends) begin
+      wait_links_drained();
+      lag = fragments[lagged].header_cycle - fragments[serial[0]].header_cycle;
+      if (lag < LAG - 12 || lag > LAG + 12)
+        fail($sformatf("tile 1 header %0d core cycles after tile 0, the run needs about %0d", lag, LAG));
+      else if (!lag_noted)
+        note($sformatf("tile 1 header %0d core cycles after tile 0", lag));
+      lag_noted = 1'b1;
+    end
+  endtask
+
+  task automatic run_lagging_tile();
+    int group;
+
+    watchdog_us = 800.0;
+    bx_period   = 24.95;
+    start_chip();
+    exact_mode = 1'b1;
+
+    for (int index = 0; index < 6; index++)
+      lagging_event(1'b1, 1'b0, group);
+    for (int index = 0; index < 4; index++)
+      lagging_event(1'b0, 1'b0, group);
+    spi_expect(REG_STATUS, 32'h0000_FD00, "STATUS expected tiles after four events without tile 1",
+               32'h0000_FF00);
+
+    // the first fragment after the absence is late, the rest join
+    lagging_event(1'b1, 1'b1, group);
+    for (int index = 0; index < 11; index++)
+      lagging_event(1'b1, 1'b0, group);
+    drain();
+
+    check_exact_done();
+    check_groups_emitted();
+    spi_expect(REG_STATUS, 32'h0000_FF00, "STATUS expected tiles after tile 1 returned", 32'h0000_FF00);
+    spi_expect(REG_EVENTS, 22, "EVENTS");
+    spi_expect(REG_TIMEOUTS, 4, "TIMEOUTS");
+    check_counters(1, 0, 0, 0, 0);
+  endtask
+
+  // Tile 6 cuts a fragment of four hits with a second header of the same
+  // timestamp, which the receiver turns into an ABORT and the header. The
+  // new fragment joins the slot with 0 to 3 hits and a clean trailer.
+  task automatic run_restart_empty();
+    int group;
+    int serial [8];
+    int hits   [8];
+
+    watchdog_us = 300.0;
+    bx_period   = 24.95;
+    start_chip();
+    exact_mode = 1'b1;
+
+    for (int restart_hits = 0; restart_hits < 4; restart_hits++) begin
+      wait_links_drained();
+      group = new_group(next_ts(), GROUP_MUST);
+      for (int tile = 0; tile < 8; tile++) begin
+        if (tile == 6) begin
+          void'(add_fragment(group, tile, 4, FLAW_NO_TRAILER));
+          hits[tile] = restart_hits;
+        end else begin
+          hits[tile] = random_range(0, 2);
+        end
+        serial[tile] = add_fragment(group, tile, hits[tile]);
+      end
+      expect_event(groups[group].ts, 1'b0, 8'hFF, 8'h40, 8'h00, hits, serial);
+      wait_emitted(group, timeout_setting + OUTPUT_LATENCY);
+    end
+    drain();
+
+    check_exact_done();
+    check_groups_emitted();
+    if (model_malformed != 4)
+      fail($sformatf("receiver model counts %0d violations, the run sends 4", model_malformed));
+    check_counters(0, 0, 0, model_malformed, 0);
   endtask

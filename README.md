@@ -441,7 +441,7 @@ trees' dummy loads, and the check accepts exactly these.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | self-checking testbench with twelve runs |
+| `tb/` | self-checking testbench with fifteen runs, in twelve sign-off runs |
 | `model/` | reference model and Murphi models |
 | `tests/` | model tests and generated bench cases |
 | `flow/` | Tcl flow by stage and SDC by mode |
