@@ -14,47 +14,64 @@ with top module `brecon_chip`, a 90-pad ring and ten SRAM macros.
 
 ![Signed-off layout of release 1.1, run route-14](runs/route-14.png)
 
-**Release 1.2, commit 7592b16, is the release in progress, not yet signed
-off.** Its flow is meant to rebuild its layout exactly: every stage's
-result should depend only on the committed files and the previous stage's
-result, not on the session, the path or the environment. Two runs in
-clean clones with different paths and environments gave the same files
-through detailed routing and through the ECO's first round (below); the
-later stages have not yet been compared. Its release run, route-16, is `make signoff` with
-nothing on its command line in a clean clone with an empty build folder
-(runs/route-16.rst). Its final layout (after the ECO and the constant-net repair) meets setup
-and hold in every mode and corner in sign-off's own tables (+0.286 ns func
-setup at slow, +0.034 ns worst hold), with 0.538 ns of core and 0.546 ns of
-worst shift-group skew at slow and 1.82% hold buffers. When the work was
-handed in, its sign-off had passed 27 checks, LVS, slack, electrical, IR
-drop, the bench, gatesim and the mutants among them, and every project
-check had passed when run one by one, but the DRC deck was still running,
-so the layout has no verdict (runs/route-16.rst, section 12). Until route-16 ends in SIGNOFF PASS,
-release 1.1 below stays the signed-off release.
+**Release 1.2 is in progress, not yet signed off.** Its RTL repairs
+three event-building defects (below), so it needs a layout of its own. Its
+release run, route-19, is `make signoff` in a clean clone of commit
+f93a590 with an empty build folder, into which route-18's synthesis,
+floorplan, scan and grid folders were copied (their content stamps
+matched, so the run began at global placement). When the work was handed
+in, route-19 had placed the design and was building the clock trees; its
+routing, ECO, GDS and sign-off had not run, so no figure of release 1.2's
+layout is given here (runs/route-18.rst). Until a layout of 1.2 ends in
+SIGNOFF PASS, release 1.1 below stays the signed-off release.
 
-route-17, the same flow in a second clean clone at another path, started
-by hand with another environment (HOME, locale, Python and the
-environment's size) and on other cores, gave the same sha256 as route-16
-for every file that synthesis, floorplan, scan insertion, grid, global
-placement, placement, the three tree steps, global routing and detailed
-routing hand on, the routed DEF and the four SPEF views included
-(runs/route-16.rst, section 5). route-17 then went on into the ECO on its
-five cores, and its first round's repair, routed database, DEF and SPEF
-views and its second round's trims were byte for byte route-16's; it had
-not ended when the work was handed in (section 9).
+route-18, the first run of the repaired RTL (commit eb1e3cc), lost its
+timing-driven global placement to a divergence of the placer (GPL-0305)
+after the timing reweight had kept 17% more cell area, fell back to a
+routability-only placement, ended the tree stage 1.9 ns short of func
+setup at slow and was stopped in global routing. Commit f93a590 drops the
+reweight's buffers, and the placement then converged (runs/route-18.rst,
+section 2).
 
-route-16 was started at commit 194bf8f. Its ECO stopped at the shift
-trim's own guard (a clock mux pin 0.228 ns of wire from its driver), and
-commit 516ca49 changed only the ECO's skew trim (runs/route-16.rst,
-section 7). Its first sign-off then failed only the slew of six clock mux
-select pins on the test_mode tree, which commit 7592b16 repairs in a new
-stage after the ECO (section 10). Since neither commit changed an input of
-an earlier stage, each `make signoff` went on in route-16's own build
-folder from the stage that changed; a run of 7592b16 from an empty build
-folder gives the same stages up to the route, by their content stamps and
-by route-17's digests.
+route-16 (runs/route-16.rst) is the release run of 1.2's flow on the RTL
+before the repairs. Its sign-off passed 27 checks before it was stopped in
+the DRC deck, and its build folder did not survive the move to a new
+machine, so it has no verdict and is superseded. route-16 and route-17,
+the same commit in a second clone with another path and environment, gave
+the same sha256 for every stage through detailed routing and for the
+ECO's first round (runs/route-16.rst, sections 5 and 9).
 
-The changes of 1.2 since 1.1 are these. None changes the RTL.
+The changes of 1.2 since 1.1 are these.
+
+* Every header of an enabled tile, late or not, restarts the tile's count
+  of misses at its check in C1, before any allocation that it requests. An
+  absent tile's header used to count only one cycle after its allocation
+  had been answered, so the slot that it opened was judged complete on an
+  expected set without the tile and left at once, timed out and without
+  the tile's hits, and a tile whose fragments came after the other tiles'
+  was late on every header and never expected again (specification,
+  section 8.5).
+* A tile that becomes expected makes the merge's start decisions in
+  flight stale, as a grant does, so an emission that starts after the
+  check of an absent tile's header always expects that tile (section 8.5;
+  interface, case R19).
+* A header that joins an OPEN slot restarts the tile's fill count there,
+  so a fragment restarted with the same timestamp shows its own hits only,
+  none included (specification, section 6.3).
+* The reference model follows both rules, and three bench runs
+  (absent_return, lagging_tile, restart_empty) fail on the RTL before the
+  repairs and pass after them (runs/route-18.rst, section 3).
+* The hand-off timing models read the final layout's extraction, which the
+  SPEF views are copied from, where they read the ECO's.
+* Global placement keeps the timing reweight's net weights but not its
+  repair buffers (section 2 of runs/route-18.rst).
+* The specification and the interface state eight behaviours of the
+  design that they had left out or stated wrongly: an SPI request at the
+  first core edge after reset, the mask bit of a fragment that lost hits
+  beyond D, a header as the second violation in a row, the TIMEOUT write,
+  the mask bit of a tile disabled before its emission, a fragment cut by
+  rst_bx_n, the clk_bx edge of a receiver's count and LOCKLOSS under
+  rst_bx_n.
 
 * The placement stage mirrors cells by a pass of the project's own
   (flow/mirror.tcl) in place of OpenROAD's `optimize_mirroring`, which
@@ -221,22 +238,22 @@ a flow stage.
 
 What stays open:
 
-* Release 1.2 has no verdict yet: route-16's sign-off was stopped in the
-  DRC deck when the work was handed in. The next step is `make signoff` in
-  a clean clone of 7592b16 or later with route-16's build folder as
-  build/, which finds every stage built and runs the sign-off again (about
-  2 to 4 hours, most of it in the DRC deck) and the project's checks. From
-  an empty build folder the whole run takes about 5 hours to the GDS on
-  this machine (runs/route-16.rst, section 6) and then the sign-off.
+* Release 1.2 has no layout yet. The next step is `make signoff` in a
+  clean clone of the landed main with route-19's build folder as build/
+  (it goes on from the stage reached), or from an empty build folder,
+  which takes about 5 hours to the GDS and then the sign-off (about 2 to 4
+  hours, most of it in the DRC deck) and the project's checks. route-19's
+  placed clk_core slack was -2.39 ns on the lane's header lookup, and its
+  tree stage had not ended at hand-in. The targets table below and the
+  integration notes carry route-14's figures (release 1.1).
+* Case R19 of the interface (the header of an absent tile meeting the
+  start of an emission) has no bench run or proof of its own.
+* The Murphi model of the slot pipeline does not model the expected set,
+  so the new staleness rule is not model-checked.
+* A tile that sends two complete fragments with the same timestamp shows
+  only the second one's hits, with its mask bit set and no truncated flag.
 * route-17 repeated route-16 through detailed routing and through the
-  ECO's first-round repair files; its later stages had not ended at
-  hand-in, so the ECO, the final database and the GDS are not yet shown to
-  repeat.
-* route-16's unit report (runs/units-05.rst: 89.83 mW in func, 218.72 mW
-  in shift, 48.91 mW in capture at typical), stage table and hand-off
-  manifest (runs/route-16-manifest.txt) were made while its DRC deck ran.
-  The targets table below and the integration notes still carry
-  route-14's figures (release 1.1); those of 1.2 follow its sign-off.
+  ECO's first round; the later stages were not compared.
 * The worst shift-group skew of route-16's final layout is shift_clk1 at
   0.546 ns at slow, 54 ps inside the limit (route-14: shift_clk3, 12 ps),
   and the core's is 0.538 ns.
@@ -273,15 +290,18 @@ What stays open:
   lane drops by design, so the sweep flagged 29.
 
 RTL freeze is declared at commit 38849c0 for release 1.0. It was lifted
-only for the link FIFO's reset scheme, whose reason is the proof that
-failed without the overlap rule, and rtl/ has not changed since commit
-d790ff5.
+for the link FIFO's reset scheme (commit d790ff5), whose reason is the
+proof that failed without the overlap rule, and for the absent-tile and
+restart repairs of release 1.2 (commit 03312e2), whose reason is the loss
+of a working tile's data.
 
 ## Targets and results
 
 The table below holds each target of the specification against the figure
 measured in release 1.1's run, route-14. Release 1.0's figures are in
-runs/route-07.rst.
+runs/route-07.rst. The RTL of release 1.2 has passed the bench (18 of 18
+items, fifteen runs in twelve), coverage and the mutant check with the
+same five survivors, but its layout has no figures yet.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
