@@ -197,6 +197,10 @@ module brecon_merge #(
     candidate_t               winner;
     logic                     pair_fresh;
     logic                     quad_fresh;
+    logic [7:0]               expected_q;
+    logic                     expected_gain;
+    logic                     expected_coming;
+    logic                     stale;
 
     // stage A, keys and pairs
     for (genvar slot = 0; slot < PAIRS * 2; slot++) begin : gen_key
@@ -280,10 +284,6 @@ module brecon_merge #(
     logic                  start_pending;
     logic [SLOT_BITS-1:0]  start_slot;
     logic [SLOT_BITS-1:0]  event_slot;
-    logic [7:0]            expected_q;
-    logic                  expected_gain;
-    logic                  expected_coming;
-    logic                  stale;
 
     // The table read port follows last cycle's winner while the merge is
     // idle and the emitting slot from the start on. The exact age test runs
