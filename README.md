@@ -246,6 +246,9 @@ What stays open:
   placed clk_core slack was -2.39 ns on the lane's header lookup, and its
   tree stage had not ended at hand-in. The targets table below and the
   integration notes carry route-14's figures (release 1.1).
+* The scan netlist of 1.2 fills 46.24% of the core at the frozen outline,
+  above the specification's 46% (listed in signoff/pending): the repairs
+  added logic in the eight lanes and the merge.
 * Case R19 of the interface (the header of an absent tile meeting the
   start of an emission) has no bench run or proof of its own.
 * The Murphi model of the slot pipeline does not model the expected set,
