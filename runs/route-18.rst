@@ -128,8 +128,13 @@ route-14 (0, 16, 95, 98 and 102) and passed.
 4. Status at handover
 =====================
 
-When the work was handed in, route-19 was in its tree stage. Its later
+route-19's tree stage ended at -2.401 ns of func setup at slow (41.1 ns
+of TNS), every hold at +0.050 ns or better, and 0.663 ns of core clock
+skew at slow against the limit of 0.6 ns; its worst paths were not read.
+When the work was handed in, route-19 was in global routing. Its later
 stages, its sign-off and every project check on its layout had not run.
-Nothing of route-19 after placement is reported here. The interface's
+Commit 338ba35 later moved four declarations in the merge ahead of their
+first use, which the formal front end requires; synthesis of it gave a
+netlist byte for byte route-19's. The interface's
 case R19 (the header of an absent tile meeting the start of an emission)
 has no bench run or proof of its own.

@@ -20,9 +20,10 @@ release run, route-19, is `make signoff` in a clean clone of commit
 f93a590 with an empty build folder, into which route-18's synthesis,
 floorplan, scan and grid folders were copied (their content stamps
 matched, so the run began at global placement). When the work was handed
-in, route-19 had placed the design and was building the clock trees; its
-routing, ECO, GDS and sign-off had not run, so no figure of release 1.2's
-layout is given here (runs/route-18.rst). Until a layout of 1.2 ends in
+in, route-19 had ended its tree stage 2.4 ns short of func setup at slow
+and was in global routing; its routing, ECO, GDS and sign-off had not
+run, so no figure of release 1.2's final layout is given here
+(runs/route-18.rst). Until a layout of 1.2 ends in
 SIGNOFF PASS, release 1.1 below stays the signed-off release.
 
 route-18, the first run of the repaired RTL (commit eb1e3cc), lost its
