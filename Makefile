@@ -84,7 +84,7 @@ $(FLOW)/global/brecon.odb: $(FLOW)/global/inputs.sha
 
 # Repair and legalization
 $(FLOW)/place/inputs.sha: $(FLOW)/global/brecon.odb FORCE
-	@$(STAMP) $@ $(FLOW_SETUP) flow/place.tcl $(SDC) $(FLOW)/global/brecon.odb
+	@$(STAMP) $@ $(FLOW_SETUP) flow/place.tcl flow/mirror.tcl flow/rebuffer_chains.tcl $(SDC) $(FLOW)/global/brecon.odb
 
 $(FLOW)/place/brecon.odb: $(FLOW)/place/inputs.sha
 	$(OPENROAD) -log $(FLOW)/place/place.log flow/place.tcl > /dev/null

@@ -6,7 +6,7 @@ PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 BACKEND     := FLOW_DIR=$(FLOW) $(OPENROAD)
-BACKEND_TCL := $(FLOW_SETUP) flow/backend.tcl
+BACKEND_TCL := $(FLOW_SETUP) flow/backend.tcl flow/rebuffer_chains.tcl
 
 # The project's own checks, each a key of signoff/pending
 OWN_CHECKS := clock_skew hold_area chains tm2_spacing floorplan scan_shift reset_x scan_enable ir_drop out_link
@@ -37,7 +37,7 @@ $(FLOW)/cts/aligned.odb: $(FLOW)/cts/aligned.sha
 HOLD_STEPS := func_slow func_fast shift_slow shift_fast capture_slow capture_fast
 
 $(FLOW)/cts/inputs.sha: $(FLOW)/cts/aligned.odb FORCE
-	@$(STAMP) $@ $(BACKEND_TCL) flow/cts_repair.tcl flow/hold.tcl $(SDC) $(FLOW)/cts/aligned.odb
+	@$(STAMP) $@ $(BACKEND_TCL) flow/cts_repair.tcl flow/hold.tcl flow/scan_hold.tcl $(SDC) $(FLOW)/cts/aligned.odb
 
 $(FLOW)/cts/brecon.odb: $(FLOW)/cts/inputs.sha
 	$(BACKEND) -log $(FLOW)/cts/repair.log flow/cts_repair.tcl > /dev/null

@@ -4,6 +4,7 @@
 
 source flow/setup.tcl
 source flow/common.tcl
+source flow/rebuffer_chains.tcl
 source flow/mirror.tcl
 set_thread_count $threads
 
@@ -145,6 +146,15 @@ detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -verbose -max_passes $setup_repair_passes -setup_margin $setup_repair_margin
+chain_slack "place after setup"
+
+# The repair's series buffer chains go, and the repair runs once more on
+# the netlist without them (remove_rebuffer_chains in backend.tcl)
+remove_rebuffer_chains "after placement repair"
+estimate_parasitics -placement
+chain_slack "place without chains"
+repair_timing -setup -max_passes $setup_repair_passes -setup_margin $setup_repair_margin
+chain_slack "place after second setup"
 global_connect
 detailed_placement
 
