@@ -34,3 +34,7 @@ route-16,fanout,0.286,0.0,0.034,0,0,
 route-16,place,-3.838,-57.3,-0.545,,,
 route-16,cts,0.374,0.0,0.050,,,
 route-16,groute,-0.082,-0.5,-0.039,0,,
+route-19,cts,-2.401,-41.1,0.051,,,
+route-20,place,-0.248,-5.0,-1.300,,,
+route-20,cts,-0.566,-7.0,0.054,,,
+route-20,groute,-1.014,-59.3,-0.093,0,,
