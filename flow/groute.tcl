@@ -62,16 +62,16 @@ report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -dig
 
 # Detailed routing starts only from a global route without overflow, which
 # global_route itself refuses, and with setup nearly met on its parasitics:
-# within 0.7 ns. The extraction read 0.26 ns better than this figure in
-# route-16 (-0.082 here, +0.180 routed), and the scripted ECO on the
-# extraction took func setup from -0.679 to +0.086 ns on route-06's routed
-# database. The floor was 0.2 ns until route-20, whose first global route
-# of the repaired RTL read -1.066 ns here on the lanes' header lookup
-# paths, where route-16 read -0.082 ns.
+# within 0.2 ns, which the scripted ECO on the extraction closes (it took
+# func setup from -0.679 to +0.086 ns on route-06's routed database).
+# route-20 had the floor at -0.7 ns, on route-16's extraction reading 0.26
+# ns better than its global route; route-20's read 0.21 ns worse (-1.014
+# here, -1.227 routed), and its ECO did not close it, so the floor is
+# -0.2 ns again.
 # GROUTE_GATE=report lets a measurement run go on past a larger miss, which
 # the run's record must then state.
 set groute_setup [sta::worst_slack_cmd max]
-set groute_floor -0.7
+set groute_floor -0.2
 puts "gate: global route setup [sta::format_time $groute_setup 3] ns, floor $groute_floor ns"
 if {[sta::format_time $groute_setup 3] < $groute_floor} {
     if {[info exists ::env(GROUTE_GATE)] && $::env(GROUTE_GATE) eq "report"} {

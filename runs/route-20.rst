@@ -125,8 +125,11 @@ global routing.
 
 The release run's global route, with eb6b366, read -0.957 ns before repair
 (TNS -45.3 ns) and -1.014 ns (TNS -59.3 ns) after the repair and the full
-reroute, without overflow. The floor in eb6b366 is -0.7 ns (reasons in
-flow/groute.tcl), so the stage stopped. The first route took 14 overflow
+reroute, without overflow. eb6b366 had set the gate's floor to -0.7 ns
+(route-16's extraction had read 0.26 ns better than its global route, and
+the scripted ECO had taken route-06 from -0.679 to +0.086 ns), so the
+stage stopped. route-20's extraction then read 0.21 ns worse than its
+global route (section 5), and the floor is back at -0.2 ns after this run. The first route took 14 overflow
 iterations and the full reroute, with the clock rule assigned, took 120
 more (route-16: 20); the wires that the reroute lengthened are on the worst
 paths, where weak cells drive long nets, for example a sg13g2_nand3_1 at
@@ -149,4 +152,61 @@ ECO on the extraction has to close it. It started its second attempt at
 5. Detailed routing
 ===================
 
-RELEASE_RUN_FIGURES
+Detailed routing ran from 19:36 to 20:41 (1 h 5 min, with antenna repair,
+extraction and the per-corner reports) and ended with no router
+violations. Its per-corner sessions on the extraction read::
+
+    stage route  func    slow setup   -1.227  tns      -68.4  hold   -0.054
+    stage route  func    fast setup    1.164  tns        0.0  hold   -0.032
+    stage route  shift   slow setup    1.495  tns        0.0  hold   -0.150
+    stage route  shift   fast setup    6.584  tns        0.0  hold   -0.086
+    stage route  capture slow setup    0.888  tns        0.0  hold   -0.180
+    stage route  capture fast setup    6.467  tns        0.0  hold   -0.086
+
+The routed core clock skew at slow was 0.696 ns (typical 0.395, fast
+0.251). The 25 worst func paths at slow all end at the lanes' table update
+registers (``update_valid``, ``update_trunc``, ``update_mask``,
+``update_slot``, ``update_fill``; lanes 0, 1, 2, 4 and 5), from the lookup
+and word registers through the key select, the timestamp compare and the
+fragment decode. The worst, into ``update_valid`` of lane 1 (-1.227 ns),
+spends 1.27 ns in a sg13g2_nand4_1 at 80 fF and ends with a
+sg13g2_o21ai_1 (0.50 ns) and five wire buffers (1.01 ns) on the way to the
+register, which the placer put beside the slot array that its output
+feeds; its capture clock arrives 0.49 ns before its launch clock after
+reconvergence.
+
+The ECO's first round (trims, then repair in each mode and corner on the
+routed extraction) took func setup at slow from -1.227 to -1.085 ns (TNS
+-63.3 to -15.6 ns), with every hold at +0.050 ns or better. The second
+round, the GDS and the sign-off had not run when the work was handed in,
+and stopping ends them. A route this far from closure is not the layout of
+release 1.2.
+
+
+6. Post-reroute repair trial
+============================
+
+A trial on the global-route database (after antenna repair) routed it
+again in full (-2.738 ns, TNS -126.4 ns, in this session at 5 threads),
+repaired setup on that route (-0.786 ns on the stale routes), and routed
+the changed nets incrementally with the clock rule off. The incremental
+route ended with congestion (GRT-0116), as route-09's had, so a repair
+after the full reroute is not a fix as it stands. The two full routes of
+the same netlist read -1.014 and -2.738 ns, so the global-route figure of
+this design moves by more than a nanosecond with the route.
+
+
+7. Status and next step
+=======================
+
+The placement and tree changes of eb6b366 removed the series-buffer damage
+that had dominated route-19, and the remaining miss is the lanes' C1
+decision paths into the table update registers, 0.7 to 1.2 ns short at
+slow after routing. The register sits by the slot array that its output
+feeds, so the long wire is on the decision path, inside the C1 cycle,
+rather than on the register's output, which has the whole C2 cycle. The
+next step is to keep those registers beside the lane logic, for example
+with a placement region for them, or to move part of the decode behind
+them in the RTL, which then needs the bench, the model and the proofs
+again; either is to be judged at placement and global route before another
+full run.

@@ -20,10 +20,14 @@ layout run is route-20 (runs/route-20.rst): `make signoff` in a clean
 clone of commit eb6b366 on a build folder whose stages up to global
 placement came from route-19 with matching content stamps. Its global
 route read -1.014 ns of func setup at slow after repair, past the flow's
-floor of -0.7 ns, so it was run on with `GROUTE_GATE=report` as a
-measurement; when the work was handed in it was in detailed routing, and
-its ECO, GDS and sign-off had not run, so no figure of release 1.2's final
-layout is given here. Until a layout of 1.2 ends in SIGNOFF PASS, release
+floor (-0.7 ns in that commit, -0.2 ns again now), so it was run on with
+`GROUTE_GATE=report` as a measurement. Detailed routing ended without router violations at -1.227
+ns of func setup at slow on the extraction, and the ECO's first round
+reached -1.085 ns, every hold met; the 25 worst paths all end at the
+lanes' table update registers, which sit by the slot array, so that their
+long wires fall inside the C1 decision cycle (runs/route-20.rst, sections
+5 and 7). That layout is not release 1.2's, and its GDS and sign-off did
+not run. Until a layout of 1.2 ends in SIGNOFF PASS, release
 1.1 below stays the signed-off release.
 
 route-19 (commit f93a590) ended its tree stage 2.4 ns short of func setup
@@ -79,8 +83,7 @@ The changes of 1.2 since 1.1 are these.
   the repair runs again (flow/rebuffer_chains.tcl). In shift mode, a new
   hold buffer that delays scan inputs and functional loads together is
   replaced by the same delay in front of the scan inputs alone
-  (flow/scan_hold.tcl). The global-route gate's floor is -0.7 ns, where it
-  was -0.2 ns (runs/route-20.rst).
+  (flow/scan_hold.tcl).
 * The specification and the interface state eight behaviours of the
   design that they had left out or stated wrongly: an SPI request at the
   first core edge after reset, the mask bit of a fragment that lost hits
@@ -254,18 +257,16 @@ a flow stage.
 
 What stays open:
 
-* Release 1.2 has no final layout yet. route-20's build folder is
-  /var/cache/brecon/rel30; `make signoff` in a clean clone of the landed
-  main with that folder as build/ goes on from the last stage that ended,
-  if the folder survives (from an empty build folder: about 5 hours to the
-  GDS, then 2 to 4 hours of sign-off). Its detailed routing starts 1.014
-  ns short of func setup at slow on global-route parasitics, past the
-  flow's own floor (run with `GROUTE_GATE=report`), and the ECO on the
-  extraction has to close it; if it does not, the full reroute after the
-  global-route repair is where to look (120 overflow iterations that
-  lengthen the worst nets after the repair was judged on shorter ones).
-  The targets table below and the integration notes carry route-14's
-  figures (release 1.1).
+* Release 1.2 has no final layout yet. route-20 routed the repaired RTL
+  at -1.227 ns of func setup at slow (-1.085 ns after one ECO round) on
+  the lanes' table update registers, and the ECO does not close that. The
+  next step is to keep those registers beside the lane logic (a placement
+  region, or part of the decode moved behind them in the RTL, with the
+  bench, model and proofs run again), judged at placement and global route
+  before a full run; the repair after the full global reroute is a second
+  place to look (its 120 overflow iterations lengthened the worst nets
+  after the repair had been judged on shorter ones). The targets table
+  below and the integration notes carry route-14's figures (release 1.1).
 * The scan netlist of 1.2 fills 46.24% of the core at the frozen outline,
   above the specification's 46% (listed in signoff/pending): the repairs
   added logic in the eight lanes and the merge.
