@@ -118,6 +118,41 @@ set gate_clocks [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slg
 set_clock_latency -0.8 $gate_clocks
 
 # ============================================================================
+#  Table update registers
+# ============================================================================
+
+# Each lane's table update registers (update_valid, update_slot,
+# update_fill_enable, update_fill, update_mask, update_trunc) end the C1
+# decision and feed the slot array for the whole of C2. Global placement
+# puts them by the slot array, which their outputs fan out to, so the long
+# wire fell inside C1: route-20 routed 0.7 to 1.2 ns short on them. Each is
+# moved onto the cell that drives its D input and legalized with the rest
+# below. On route-20's global placement (trial place-11) their worst placed
+# slack went from -0.68 to +0.14 ns, their outputs into the slot array kept
+# +1.15 ns, and the worst clk_core endpoint went from -0.68 to -0.48 ns.
+set pulled 0
+foreach inst [$block getInsts] {
+    if {![string match {u_core.gen_link*u_lane.update_*} [$inst getName]]} {
+        continue
+    }
+    set d [$inst findITerm D]
+    if {$d eq "NULL" || [$d getNet] eq "NULL"} {
+        continue
+    }
+    foreach iterm [[$d getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            $inst setLocation $x $y
+            incr pulled
+        }
+    }
+}
+puts "table update registers moved to their drivers: $pulled"
+if {$pulled != 112} {
+    error "expected 112 table update registers (8 lanes of 14), found $pulled"
+}
+
+# ============================================================================
 #  Electrical repair
 # ============================================================================
 

@@ -84,6 +84,10 @@ The changes of 1.2 since 1.1 are these.
   hold buffer that delays scan inputs and functional loads together is
   replaced by the same delay in front of the scan inputs alone
   (flow/scan_hold.tcl).
+* Placement moves each lane's table update registers onto the cells that
+  drive their D inputs before its repair, so that their long wires to the
+  slot array fall in C2 rather than in the C1 decision (runs/place-11.rst;
+  judged at placement only).
 * The specification and the interface state eight behaviours of the
   design that they had left out or stated wrongly: an SPI request at the
   first core edge after reset, the mask bit of a fragment that lost hits
@@ -259,13 +263,13 @@ What stays open:
 
 * Release 1.2 has no final layout yet. route-20 routed the repaired RTL
   at -1.227 ns of func setup at slow (-1.085 ns after one ECO round) on
-  the lanes' table update registers, and the ECO does not close that. The
-  next step is to keep those registers beside the lane logic (a placement
-  region, or part of the decode moved behind them in the RTL, with the
-  bench, model and proofs run again), judged at placement and global route
-  before a full run; the repair after the full global reroute is a second
-  place to look (its 120 overflow iterations lengthened the worst nets
-  after the repair had been judged on shorter ones). The targets table
+  the lanes' table update registers, and the ECO does not close that.
+  Placement now moves those registers beside the lane logic, which took
+  their placed slack from -0.68 to +0.14 ns (runs/place-11.rst); the next
+  step is the tree stage and global route with it, then a full run. The
+  repair after the full global reroute is a second place to look (its 120
+  overflow iterations lengthened the worst nets after the repair had been
+  judged on shorter ones). The targets table
   below and the integration notes carry route-14's figures (release 1.1).
 * The scan netlist of 1.2 fills 46.24% of the core at the frozen outline,
   above the specification's 46% (listed in signoff/pending): the repairs
