@@ -178,8 +178,9 @@ reconvergence.
 The ECO's first round (trims, then repair in each mode and corner on the
 routed extraction) took func setup at slow from -1.227 to -1.085 ns (TNS
 -63.3 to -15.6 ns), with every hold at +0.050 ns or better. The second
-round, the GDS and the sign-off had not run when the work was handed in,
-and stopping ends them. A route this far from closure is not the layout of
+round was stopped by hand at 21:28, in its rerouting, to free the cores
+for the placement change of runs/place-11.rst; the GDS and the sign-off
+did not run. A route this far from closure is not the layout of
 release 1.2.
 
 
