@@ -33,11 +33,13 @@ $(FLOW)/cts/aligned.odb: $(FLOW)/cts/aligned.sha
 	$(BACKEND) -log $(FLOW)/cts/align.log flow/align.tcl > /dev/null
 	grep -E '^(align|aligned)' $(FLOW)/cts/align.log
 
-# Setup repair in func, then hold repair in each mode and corner
+# Setup repair in func, hold repair in each mode and corner, then hold
+# cells that fail func setup at slow replaced with both corners loaded
 HOLD_STEPS := func_slow func_fast shift_slow shift_fast capture_slow capture_fast
 
 $(FLOW)/cts/inputs.sha: $(FLOW)/cts/aligned.odb FORCE
-	@$(STAMP) $@ $(BACKEND_TCL) flow/cts_repair.tcl flow/hold.tcl flow/scan_hold.tcl $(SDC) $(FLOW)/cts/aligned.odb
+	@$(STAMP) $@ $(BACKEND_TCL) flow/cts_repair.tcl flow/hold.tcl flow/scan_hold.tcl flow/hold_setup.tcl $(SDC) \
+	  $(FLOW)/cts/aligned.odb
 
 $(FLOW)/cts/brecon.odb: $(FLOW)/cts/inputs.sha
 	$(BACKEND) -log $(FLOW)/cts/repair.log flow/cts_repair.tcl > /dev/null
@@ -47,8 +49,9 @@ $(FLOW)/cts/brecon.odb: $(FLOW)/cts/inputs.sha
 	    $(BACKEND) -log $(FLOW)/cts/hold_$$step.log flow/hold.tcl > /dev/null || exit 1; \
 	  input=hold_$$step.odb; \
 	done; \
-	cp $(FLOW)/cts/$$input $@
-	grep '^slack' $(FLOW)/cts/repair.log $(addprefix $(FLOW)/cts/hold_,$(addsuffix .log,$(HOLD_STEPS)))
+	HOLD_INPUT=$$input $(BACKEND) -log $(FLOW)/cts/hold_setup.log flow/hold_setup.tcl > /dev/null
+	cp $(FLOW)/cts/hold_setup.odb $@
+	grep '^slack\|^hold setup' $(FLOW)/cts/repair.log $(FLOW)/cts/hold_*.log
 	-$(PYTHON) scripts/clock_skew.py $@ --threads 1 --out $(FLOW)/cts/clock_skew.rpt
 
 # Global route and antenna repair
