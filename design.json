@@ -44,7 +44,7 @@
       "+test=workload",
       "+test=backlog",
       "+test=order",
-      "+test=timeout,absent_return,lagging_tile",
+      "+test=timeout,absent_return,lagging_tile,absent_meets_start",
       "+test=malformed,restart_empty",
       "+test=reset_core",
       "+test=reset_bx",

@@ -327,10 +327,10 @@ R19  Header of an absent tile and the       A header checked before the start's 
 8.2 Checks
 ----------
 
-Each case except R19 is covered by a testbench check or a formal proof, as
-given in the following table. Testbench runs are named by their test
-argument and the part of a run by its task in the testbench. The proofs
-stand in ``formal/`` and run with ``make formal``.
+Each case is covered by a testbench check or a formal proof, as given in
+the following table. Testbench runs are named by their test argument and
+the part of a run by its task in the testbench. The proofs stand in
+``formal/`` and run with ``make formal``.
 
 ===  ==============================================  ==============================================================
 Id   Check                                           What fails
@@ -376,7 +376,13 @@ R17  timeout, timeout_lowered and timeout_raised     An old event that stays aft
 R18  reset_core, reset_bx, reset_spi, reset_all      A lost record of an untouched fragment, a count, a torn SPI
                                                      read or write, or a register access that fails in the
                                                      first frame after the reset.
-R19  none                                            No run or proof covers this case.
+R19  absent_meets_start                              A start that does not wait for a tile whose header was checked
+                                                     before it, a tile expected in an event in whose start's cycle
+                                                     its header was checked, or a later event that does not expect
+                                                     the tile. CTRL.run rises one cycle later in each step, with
+                                                     headers of the event's own timestamp and of the next, and
+                                                     exactly one step must fall in the start's cycle, with the
+                                                     outcome and counts of R5.
 ===  ==============================================  ==============================================================
 
 9 Resets at the ports

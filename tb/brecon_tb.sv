@@ -184,22 +184,23 @@ module brecon_tb;
     if (name != test_name)
       note($sformatf("part %s", name));
     case (name)
-      "workload":      run_workload();
-      "backlog":       run_backlog();
-      "order":         run_order();
-      "timeout":       run_timeout();
-      "malformed":     run_malformed();
-      "reset_core":    run_reset(1'b1, 1'b0, 1'b0);
-      "reset_bx":      run_reset(1'b0, 1'b1, 1'b0);
-      "reset_spi":     run_reset(1'b0, 1'b0, 1'b1);
-      "reset_all":     run_reset(1'b1, 1'b1, 1'b1);
-      "spi_regs":      run_spi_regs();
-      "test_mode":     run_test_mode();
-      "wrap":          run_wrap();
-      "absent_return": run_absent_return();
-      "lagging_tile":  run_lagging_tile();
-      "restart_empty": run_restart_empty();
-      default:         fail($sformatf("unknown run %s", name));
+      "workload":           run_workload();
+      "backlog":            run_backlog();
+      "order":              run_order();
+      "timeout":            run_timeout();
+      "malformed":          run_malformed();
+      "reset_core":         run_reset(1'b1, 1'b0, 1'b0);
+      "reset_bx":           run_reset(1'b0, 1'b1, 1'b0);
+      "reset_spi":          run_reset(1'b0, 1'b0, 1'b1);
+      "reset_all":          run_reset(1'b1, 1'b1, 1'b1);
+      "spi_regs":           run_spi_regs();
+      "test_mode":          run_test_mode();
+      "wrap":               run_wrap();
+      "absent_return":      run_absent_return();
+      "lagging_tile":       run_lagging_tile();
+      "restart_empty":      run_restart_empty();
+      "absent_meets_start": run_absent_meets_start();
+      default:              fail($sformatf("unknown run %s", name));
     endcase
     parts_done++;
   endtask

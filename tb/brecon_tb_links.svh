@@ -68,6 +68,7 @@
     bit         out_timeout;
     logic [7:0] out_mask;
     logic [7:0] out_trunc;
+    logic [7:0] out_absent;
     int         out_hits;
   } group_t;
 
@@ -433,6 +434,7 @@
     entry.out_timeout        = 1'b0;
     entry.out_mask           = 8'h00;
     entry.out_trunc          = 8'h00;
+    entry.out_absent         = 8'h00;
     entry.out_hits           = 0;
     groups.push_back(entry);
     return groups.size() - 1;

@@ -398,6 +398,7 @@
     groups[group].seen_cycle  = core_cycle;
     groups[group].out_timeout = timed_out;
     groups[group].out_mask    = mask;
+    groups[group].out_absent  = absent;
     groups[group].out_hits    = 0;
     for (int tile = 0; tile < 8; tile++) begin
       groups[group].out_trunc[tile] = tile_truncated[tile];

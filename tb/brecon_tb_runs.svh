@@ -2197,3 +2197,249 @@
       fail($sformatf("receiver model counts %0d violations, the run sends 4", model_malformed));
     check_counters(0, 0, 0, model_malformed, 0);
   endtask
+
+  // ==========================================================================
+  //  absent_meets_start
+  // ==========================================================================
+
+  localparam int RETURN_TILE = 3;
+  localparam int RETURN_HITS = 2;
+
+  // Events from every tile but the returning one
+  task automatic missed_events(input int count, ref int list [$]);
+    int group;
+    for (int index = 0; index < count; index++) begin
+      group = new_group(next_ts(), GROUP_MUST);
+      list.push_back(group);
+      for (int tile = 0; tile < 8; tile++)
+        if (tile != RETURN_TILE)
+          void'(add_fragment(group, tile, 0));
+    end
+  endtask
+
+  // An expected tile that stays silent holds its event until the timeout
+  function automatic void check_missed(input int group, input string where);
+    logic [7:0] others;
+    others = 8'hFF & ~(8'h01 << RETURN_TILE);
+    if (groups[group].emitted == 0)
+      fail($sformatf("%s: ts %0d never left", where, groups[group].ts));
+    else if (!groups[group].out_timeout || groups[group].out_mask != others || groups[group].out_absent != 8'h00)
+      fail($sformatf("%s: ts %0d left with mask %h, timeout %0d and absent tiles %h, where tile %0d was expected",
+                     where, groups[group].ts, groups[group].out_mask, groups[group].out_timeout,
+                     groups[group].out_absent, RETURN_TILE));
+  endfunction
+
+  // One step of the sweep. With CTRL.run at 0 the other tiles open and
+  // complete E and N, and the absent tile sends a fragment of E, or of N
+  // when next_stamp is set. CTRL.run rises `offset` cycles after the core
+  // edge that follows the bunch edge sampling that header. Every tile then
+  // sends G, and four events without the tile make it absent again. The
+  // mark is x when E waited for the tile, j when the header joined E at its
+  // start, l when it was late, and a when a header of N left the tile
+  // absent in E.
+  localparam int STEP_PAD = 20;
+
+  task automatic absent_start_step(input bit next_stamp, input int offset, input int limit, output string mark,
+                                   inout int late, inout int dropped);
+    logic [7:0]  others;
+    logic [7:0]  returned;
+    logic [31:0] late_count;
+    logic [31:0] dropped_count;
+    logic [31:0] ignored;
+    int          own;
+    int          next;
+    int          closing;
+    int          serial;
+    int          late_step;
+    int          dropped_step;
+    int          missed [$];
+    longint      header_cycle;
+    realtime     header_time;
+    realtime     target;
+    string       where;
+
+    others   = 8'hFF & ~(8'h01 << RETURN_TILE);
+    returned = 8'h01 << RETURN_TILE;
+    mark     = "?";
+    spi_expect(REG_STATUS, {16'd0, others, 8'd0}, "STATUS expected tiles before the return", 32'h0000_FF00);
+    set_control(8'hFF, 1'b0);
+
+    // E and N from the other tiles, the absent tile's header one word after N
+    wait_links_drained();
+    wait_word_start(RETURN_TILE);
+    header_time  = $realtime - 0.5 + (8 * (STEP_PAD + 7) + 7) * bx_period;
+    header_cycle = core_cycle + longint'($floor((header_time - core_edge_time) / core_edge_step));
+    own  = new_group(next_ts(), GROUP_MUST);
+    next = new_group(next_ts(), GROUP_MUST);
+    groups[next].complete = next_stamp;
+    for (int tile = 0; tile < 8; tile++) begin
+      queue_idles(tile, STEP_PAD);
+      if (tile != RETURN_TILE) begin
+        void'(add_fragment(own, tile, 2));
+        void'(add_fragment(next, tile, 0));
+      end
+    end
+    serial = add_fragment(next_stamp ? next : own, RETURN_TILE, RETURN_HITS, FLAW_NONE, 6);
+    fragments[serial].exempt = 1'b1;
+
+    // G from every tile, then four misses
+    closing = new_group(next_ts(), GROUP_MUST);
+    groups[closing].complete = 1'b1;
+    for (int tile = 0; tile < 8; tile++)
+      void'(add_fragment(closing, tile, 0));
+    missed_events(4, missed);
+
+    // the bunch edge that samples the header's last nibble
+    target = core_middle(header_time - LINK_DRIVE_NS + bx_period, offset);
+    spi_frame_at(1'b1, REG_CTRL, {23'd0, 1'b1, 8'hFF}, 48, target, ignored);
+    register_written(REG_CTRL, {23'd0, 1'b1, 8'hFF});
+    where = next_stamp ? "next-timestamp" : "own-timestamp";
+    where = $sformatf("%s step at %0d cycles", where, offset);
+    if (fragments[serial].header_cycle < header_cycle - 1 || fragments[serial].header_cycle > header_cycle + 1)
+      fail($sformatf("%s: tile %0d header sent in core cycle %0d, not in %0d", where, RETURN_TILE,
+                     fragments[serial].header_cycle, header_cycle));
+
+    while (fragments[serial].trailer_cycle < 0)
+      wait_cycles(8);
+    wait_cycles(40);
+    spi_read(REG_LATE, late_count);
+    spi_read(REG_DROPPED, dropped_count);
+    late_step    = late_count - late;
+    dropped_step = dropped_count - dropped;
+    late         = late_count;
+    dropped      = dropped_count;
+    wait_emitted(missed[3], 6 * limit + int'(OUTPUT_LATENCY));
+
+    if (groups[own].emitted == 0 || groups[next].emitted == 0) begin
+      fail($sformatf("%s: E (ts %0d) or N (ts %0d) never left", where, groups[own].ts, groups[next].ts));
+    end else if (!next_stamp) begin
+      if (groups[own].out_mask[RETURN_TILE]) begin
+        // the start waited for the tile's trailer
+        mark = "x";
+        if (groups[own].out_mask != 8'hFF || groups[own].out_timeout || groups[own].out_absent != 8'h00 ||
+            groups[own].out_trunc[RETURN_TILE] || fragments[serial].delivered != RETURN_HITS)
+          fail($sformatf("%s: E left with mask %h, timeout %0d, absent tiles %h, tile %0d truncated %0d with %0d hits",
+                         where, groups[own].out_mask, groups[own].out_timeout, groups[own].out_absent,
+                         RETURN_TILE, groups[own].out_trunc[RETURN_TILE], fragments[serial].delivered));
+        if (late_step != 0 || dropped_step != 0)
+          fail($sformatf("%s: E complete, but LATE rose by %0d and DROPPED by %0d", where, late_step,
+                         dropped_step));
+      end else begin
+        // the tile was absent at the start, its fragment joined at EMIT or was late
+        if (groups[own].out_mask != others || groups[own].out_timeout || groups[own].out_absent != returned ||
+            groups[own].out_trunc[RETURN_TILE] || fragments[serial].delivered >= 0)
+          fail($sformatf("%s: E left with mask %h, timeout %0d, absent tiles %h, tile %0d truncated %0d with %0d hits",
+                         where, groups[own].out_mask, groups[own].out_timeout, groups[own].out_absent,
+                         RETURN_TILE, groups[own].out_trunc[RETURN_TILE],
+                         fragments[serial].delivered < 0 ? 0 : fragments[serial].delivered));
+        if (late_step == 0 && dropped_step == RETURN_HITS)
+          mark = "j";
+        else if (late_step == 1 && dropped_step == 0)
+          mark = "l";
+        else
+          fail($sformatf("%s: tile %0d absent in E, but LATE rose by %0d and DROPPED by %0d", where,
+                         RETURN_TILE, late_step, dropped_step));
+      end
+      check_missed(next, {where, ", N"});
+    end else begin
+      // E waited for the tile until its timeout, or left it absent
+      mark = groups[own].out_absent[RETURN_TILE] ? "a" : "x";
+      if (groups[own].out_mask != others || groups[own].out_timeout != (mark == "x") ||
+          groups[own].out_absent != (mark == "x" ? 8'h00 : returned))
+        fail($sformatf("%s: E left with mask %h, timeout %0d and absent tiles %h", where, groups[own].out_mask,
+                       groups[own].out_timeout, groups[own].out_absent));
+      if (groups[next].out_absent != 8'h00 || fragments[serial].delivered != RETURN_HITS)
+        fail($sformatf("%s: N left with absent tiles %h and %0d hits of tile %0d", where,
+                       groups[next].out_absent, fragments[serial].delivered, RETURN_TILE));
+      if (late_step != 0 || dropped_step != 0)
+        fail($sformatf("%s: LATE rose by %0d and DROPPED by %0d", where, late_step, dropped_step));
+    end
+
+    if (groups[closing].out_absent != 8'h00)
+      fail($sformatf("%s: G left with absent tiles %h", where, groups[closing].out_absent));
+    foreach (missed[index])
+      check_missed(missed[index], $sformatf("%s, miss %0d", where, index + 1));
+  endtask
+
+  // Sweep order is l before j before x for E's own timestamp, a before x
+  // for the next one
+  function automatic int mark_rank(input string mark);
+    case (mark)
+      "l":      return 0;
+      "j", "a": return 1;
+      "x":      return 2;
+      default:  return -1;
+    endcase
+  endfunction
+
+  // R19: tile 3 returns from its absence around the start of E. The sweep
+  // moves the start one cycle a step, and the step at which E first waits
+  // for the tile must be the same for both timestamps, since a header
+  // checked in the start's cycle counts from the next event.
+  task automatic run_absent_meets_start();
+    localparam int LIMIT = 320;
+    localparam int FIRST = 2;
+    localparam int STEPS = 12;
+    int    late;
+    int    dropped;
+    int    rank;
+    int    missed     [$];
+    int    first_wait [2];
+    int    counts     [3];
+    string marks      [2][STEPS];
+    string outcome;
+    string stamp;
+
+    watchdog_us = 1500.0;
+    bx_period   = 24.95;
+    start_chip(1'b1);
+    set_timeout(LIMIT);
+    late    = 0;
+    dropped = 0;
+
+    // four misses make the tile absent
+    missed_events(4, missed);
+    wait_emitted(missed[3], 6 * LIMIT + int'(OUTPUT_LATENCY));
+    foreach (missed[index])
+      check_missed(missed[index], $sformatf("miss %0d", index + 1));
+
+    for (int variant = 0; variant < 2; variant++) begin
+      outcome = "";
+      stamp   = variant ? "next" : "own";
+      for (int step = 0; step < STEPS; step++) begin
+        absent_start_step(variant[0], FIRST + step, LIMIT, marks[variant][step], late, dropped);
+        outcome = {outcome, " ", marks[variant][step]};
+      end
+      note($sformatf("tile %0d returns with the %s timestamp, CTRL.run up %0d to %0d cycles after its header:%s",
+                     RETURN_TILE, stamp, FIRST, FIRST + STEPS - 1, outcome));
+
+      // both sides of the start reached, in order
+      counts              = '{default: 0};
+      first_wait[variant] = -1;
+      for (int step = 0; step < STEPS; step++) begin
+        rank = mark_rank(marks[variant][step]);
+        if (rank < 0)
+          continue;
+        counts[rank]++;
+        if (rank == 2 && first_wait[variant] < 0)
+          first_wait[variant] = step;
+        if (step > 0 && rank < mark_rank(marks[variant][step - 1]))
+          fail($sformatf("%s timestamp: step %0d (%s) follows step %0d (%s)", stamp, step,
+                         marks[variant][step], step - 1, marks[variant][step - 1]));
+      end
+      if (counts[variant ? 1 : 0] == 0 || counts[2] == 0)
+        fail($sformatf("%s timestamp: the sweep does not reach both sides of the start", stamp));
+      if (!variant && counts[1] != 1)
+        fail($sformatf("own timestamp: %0d steps joined in the start's cycle, where exactly one must", counts[1]));
+    end
+    if (first_wait[0] != first_wait[1])
+      fail($sformatf("E first waits for the tile at step %0d with its own timestamp, at step %0d with the next",
+                     first_wait[0], first_wait[1]));
+
+    set_control(8'hFF, 1'b1);
+    drain();
+    check_groups_emitted();
+    if (lost_records() != 0)
+      fail($sformatf("%0d records lost", lost_records()));
+    check_counters(late, dropped, 0, 0, 0);
+  endtask

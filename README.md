@@ -74,6 +74,12 @@ The changes of 1.2 since 1.1 are these.
 * The reference model follows both rules, and three bench runs
   (absent_return, lagging_tile, restart_empty) fail on the RTL before the
   repairs and pass after them (runs/route-18.rst, section 3).
+* The bench run absent_meets_start covers case R19 of the interface. An
+  absent tile returns with one header while the start of the oldest event
+  is moved one core cycle a step across the header's check, with the
+  event's own timestamp and with the next. It fails on the RTL before the
+  repairs, where a late header leaves the tile absent and a header checked
+  one or two cycles before the start does not delay it.
 * The hand-off timing models read the final layout's extraction, which the
   SPEF views are copied from, where they read the ECO's.
 * Global placement keeps the timing reweight's net weights but not its
@@ -274,8 +280,6 @@ What stays open:
 * The scan netlist of 1.2 fills 46.24% of the core at the frozen outline,
   above the specification's 46% (listed in signoff/pending): the repairs
   added logic in the eight lanes and the merge.
-* Case R19 of the interface (the header of an absent tile meeting the
-  start of an emission) has no bench run or proof of its own.
 * The Murphi model of the slot pipeline does not model the expected set,
   so the new staleness rule is not model-checked.
 * A tile that sends two complete fragments with the same timestamp shows
