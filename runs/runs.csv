@@ -39,3 +39,4 @@ route-20,place,-0.248,-5.0,-1.300,,,
 route-20,cts,-0.566,-7.0,0.054,,,
 route-20,groute,-1.014,-59.3,-0.093,0,,
 route-20,route,-1.227,-68.4,-0.054,,0,
+route-21,cts,-0.047,-0.0,-0.003,,,

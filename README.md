@@ -15,20 +15,26 @@ with top module `brecon_chip`, a 90-pad ring and ten SRAM macros.
 ![Signed-off layout of release 1.1, run route-14](runs/route-14.png)
 
 **Release 1.2 is in progress, not yet signed off.** Its RTL repairs
-three event-building defects (below), so it needs a layout of its own. Its
-layout run is route-20 (runs/route-20.rst): `make signoff` in a clean
-clone of commit eb6b366 on a build folder whose stages up to global
-placement came from route-19 with matching content stamps. Its global
-route read -1.014 ns of func setup at slow after repair, past the flow's
-floor (-0.7 ns in that commit, -0.2 ns again now), so it was run on with
-`GROUTE_GATE=report` as a measurement. Detailed routing ended without router violations at -1.227
-ns of func setup at slow on the extraction, and the ECO's first round
-reached -1.085 ns, every hold met; the 25 worst paths all end at the
-lanes' table update registers, which sit by the slot array, so that their
-long wires fall inside the C1 decision cycle (runs/route-20.rst, sections
-5 and 7). That layout is not release 1.2's, and its GDS and sign-off did
-not run. Until a layout of 1.2 ends in SIGNOFF PASS, release
-1.1 below stays the signed-off release.
+three event-building defects (below), so it needs a layout of its own, and
+none has reached a GDS yet. Until a layout of 1.2 ends in SIGNOFF PASS,
+release 1.1 below stays the signed-off release.
+
+route-21 (runs/route-21.rst), the latest run, has the update-register
+placement of runs/place-11.rst and, from commit 964bed9, a last tree step
+that takes hold cells off failing func setup paths. Its tree database
+reads -0.047 ns of func setup at slow with every hold met, and its global
+route -0.852 ns before repair and -0.422 ns after it, still past the
+flow's floor of -0.2 ns. The worst paths there cross between the trees of
+the clock-control muxes (0.94 ns of skew on the worst, into lane 5's
+lookup register), and the full reroute with the clock rule runs several
+rounds of overflow iterations, each ending when the router drops the rule
+from one clock net.
+
+route-20 (runs/route-20.rst, commit eb6b366) was routed as a measurement
+past the same floor (`GROUTE_GATE=report`): -1.227 ns of func setup at
+slow on the extraction and -1.085 ns after the ECO's first round, on the
+lanes' table update registers, whose long wires then fell inside the C1
+decision cycle. Its GDS and sign-off did not run.
 
 route-19 (commit f93a590) ended its tree stage 2.4 ns short of func setup
 at slow. Its worst paths ran through chains of up to 36 of the resizer's
@@ -92,8 +98,13 @@ The changes of 1.2 since 1.1 are these.
   (flow/scan_hold.tcl).
 * Placement moves each lane's table update registers onto the cells that
   drive their D inputs before its repair, so that their long wires to the
-  slot array fall in C2 rather than in the C1 decision (runs/place-11.rst;
-  judged at placement only).
+  slot array fall in C2 rather than in the C1 decision (runs/place-11.rst).
+* After the hold steps of every mode and corner, the tree stage removes
+  each hold cell that lies on a failing func setup path and repairs hold
+  again with the slow and fast corners loaded, so that the delay goes
+  where setup has room (flow/hold_setup.tcl). Three such cells from the
+  fast-corner func step had cost route-21's tree database 0.3 ns of its
+  worst slack and 33 ns of its TNS (runs/route-21.rst, sections 2 and 4).
 * The specification and the interface state eight behaviours of the
   design that they had left out or stated wrongly: an SPI request at the
   first core edge after reset, the mask bit of a fragment that lost hits
@@ -267,16 +278,27 @@ a flow stage.
 
 What stays open:
 
-* Release 1.2 has no final layout yet. route-20 routed the repaired RTL
-  at -1.227 ns of func setup at slow (-1.085 ns after one ECO round) on
-  the lanes' table update registers, and the ECO does not close that.
-  Placement now moves those registers beside the lane logic, which took
-  their placed slack from -0.68 to +0.14 ns (runs/place-11.rst); the next
-  step is the tree stage and global route with it, then a full run. The
-  repair after the full global reroute is a second place to look (its 120
-  overflow iterations lengthened the worst nets after the repair had been
-  judged on shorter ones). The targets table
-  below and the integration notes carry route-14's figures (release 1.1).
+* Release 1.2 has no final layout yet. route-21's global route reads
+  -0.422 ns of func setup at slow after repair, against the flow's floor
+  of -0.2 ns (runs/route-21.rst, section 5). Its worst paths cross
+  between the clock-control muxes' trees, which share only the first
+  1.7 ns of a 5 ns insertion delay at slow, so the skew and the derate on
+  the unshared part cost them 0.5 to 0.9 ns. Shortening the insertion
+  delay or the unshared part is the next step, judged at the tree stage
+  and global route. The targets table below and the integration notes
+  carry route-14's figures (release 1.1).
+* The full global reroute with the clock rule needs rounds of 75 to 82
+  overflow iterations, each ending when the router drops the rule from
+  one more clock net (GRT-0273), where the first route without the rule
+  takes 13. Limiting the rule to Metal5, or to clock nets without
+  sequential loads, did not converge either.
+* The bench run absent_meets_start tells on which side of the start's
+  cycle each step fell only from the order of the outcomes, since the
+  header's check cycle is not seen at the pins. A mutation that dropped
+  the returning tile from the merge's staleness rule was caught only by
+  its check that exactly one step joins in the start's cycle. It moves
+  the start with CTRL.run rather than with a trailer or a timeout, and
+  uses tile 3 with two hits only.
 * The scan netlist of 1.2 fills 46.24% of the core at the frozen outline,
   above the specification's 46% (listed in signoff/pending): the repairs
   added logic in the eight lanes and the merge.
