@@ -134,11 +134,14 @@ electrical repair of 51 slew and 20 capacitance violations. Its worst path
 before the repair, into lane 5's ``lookup``, starts at bank 6's
 ``bank_grant[5]`` of the put arbiter, whose clock arrives 0.94 ns after
 the lookup register's, less 0.15 ns of reconvergence; a sg13g2_nor2_1 on
-it drives 136 fF (1.40 ns). At slow the core clock's insertion delay is
-5.0 to 5.5 ns, and the trees of the four clock-control muxes share only
-the 1.7 ns from the port to the muxes, so with the SDC's derate of 5% on
-each side, the unshared 3.5 ns of a path between groups costs about
-0.35 ns on top of the skew. After the repair the lane 5 path is still the
+it drives 136 fF (1.40 ns). On the tree database at slow the core clock
+reaches its registers 5.1 to 5.7 ns after the port (the SRAMs, clocked
+early on purpose, from 4.37 ns) and the outputs of the four clock-control
+muxes at 1.50 to 1.71 ns. Trees of different muxes share only that part,
+and the SDC's derate of 5% on each side of the unshared 3.5 to 4 ns makes
+about 0.35 ns of the skew of a path between them. Net of reconvergence,
+the clock cost the worst path 0.79 ns here and lane 5's worst path on the
+tree database 0.45 ns. After the repair the lane 5 path is still the
 worst.
 
 The full reroute with the clock rule then ran its overflow iterations.

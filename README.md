@@ -282,8 +282,8 @@ What stays open:
   -0.422 ns of func setup at slow after repair, against the flow's floor
   of -0.2 ns (runs/route-21.rst, section 5). Its worst paths cross
   between the clock-control muxes' trees, which share only the first
-  1.7 ns of a 5 ns insertion delay at slow, so the skew and the derate on
-  the unshared part cost them 0.5 to 0.9 ns. Shortening the insertion
+  1.5 to 1.7 ns of a 5.1 to 5.7 ns insertion delay at slow. The skew and
+  the derate on the unshared part cost the worst path 0.79 ns. Shortening the insertion
   delay or the unshared part is the next step, judged at the tree stage
   and global route. The targets table below and the integration notes
   carry route-14's figures (release 1.1).
