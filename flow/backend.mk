@@ -62,8 +62,21 @@ $(FLOW)/route/global.odb: $(FLOW)/route/global.sha
 	$(BACKEND) -log $(FLOW)/route/groute.log flow/groute.tcl > /dev/null
 	grep -E '^slack|GRT-0012|Total' $(FLOW)/route/groute.log
 
+# Detailed routing starts only from a global route without overflow, which
+# global_route itself refuses, and with func setup at slow nearly met on its
+# parasitics: within 0.2 ns, which the scripted ECO on the extraction closes
+# (it took route-06's routed database from -0.679 to +0.086 ns). route-20
+# had the floor at -0.7 ns, on route-16's extraction reading 0.26 ns better
+# than its global route; route-20's read 0.21 ns worse (-1.014 there, -1.227
+# routed), and its ECO did not close it.
+GROUTE_FLOOR := -0.2
+
+$(FLOW)/route/gate.done: $(FLOW)/route/global.odb
+	$(PYTHON) scripts/groute_gate.py $(FLOW)/route/groute.log $(GROUTE_FLOOR)
+	touch $@
+
 # Fill cells, detailed route and extraction
-$(FLOW)/route/inputs.sha: $(FLOW)/route/global.odb FORCE
+$(FLOW)/route/inputs.sha: $(FLOW)/route/global.odb $(FLOW)/route/gate.done FORCE
 	@$(STAMP) $@ $(BACKEND_TCL) flow/route.tcl flow/extract.tcl flow/stage_timing.tcl $(SDC) $(FLOW)/route/global.odb
 
 # Worst setup and hold of a stage's database in each mode and corner, one

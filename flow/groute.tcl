@@ -60,26 +60,9 @@ estimate_parasitics -global_routing
 report_slack "global route after repair"
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
 
-# Detailed routing starts only from a global route without overflow, which
-# global_route itself refuses, and with setup nearly met on its parasitics:
-# within 0.2 ns, which the scripted ECO on the extraction closes (it took
-# func setup from -0.679 to +0.086 ns on route-06's routed database).
-# route-20 had the floor at -0.7 ns, on route-16's extraction reading 0.26
-# ns better than its global route; route-20's read 0.21 ns worse (-1.014
-# here, -1.227 routed), and its ECO did not close it, so the floor is
-# -0.2 ns again.
-# GROUTE_GATE=report lets a measurement run go on past a larger miss, which
-# the run's record must then state.
-set groute_setup [sta::worst_slack_cmd max]
-set groute_floor -0.2
-puts "gate: global route setup [sta::format_time $groute_setup 3] ns, floor $groute_floor ns"
-if {[sta::format_time $groute_setup 3] < $groute_floor} {
-    if {[info exists ::env(GROUTE_GATE)] && $::env(GROUTE_GATE) eq "report"} {
-        puts "gate: setup not met, detailed routing goes on for measurement"
-    } else {
-        error "global route: setup [sta::format_time $groute_setup 3] ns, detailed routing not started"
-    }
-}
+# make checks this figure against its floor once the database is written
+# (route/gate.done), so that a run stopped there keeps its route
+puts "gate: global route setup [sta::format_time [sta::worst_slack_cmd max] 3] ns"
 
 # ============================================================================
 #  Antennas
