@@ -147,8 +147,8 @@ worst.
 The full reroute with the clock rule then ran its overflow iterations.
 After 75 to 82 of them the router disabled the rule on one clock net
 (GRT-0273: lane 2's clock root, then a level-3 and a leaf net of lane 3's
-clock) and began its iterations again; at 04:12 it was in its fourth
-round. Two trials on the same tree database, with 2 threads each, routed
+clock) and began its iterations again; at 05:12 it had run 438 overflow
+iterations and disabled the rule on five nets. Two trials on the same tree database, with 2 threads each, routed
 once with the rule on Metal5 only and once on the clock nets without
 sequential loads only (2,693 of 5,343 nets). Neither converged: the
 first sat at its 22nd iteration for 17 minutes and the second had run 110
@@ -156,3 +156,65 @@ when both were stopped, so the rule's Metal3 spacing alone
 and the leaf nets alone do not explain it. The first route without the
 rule takes 13 iterations.
 
+After the repair, 7 clk_core endpoints still failed on the first route
+(TNS -0.8 ns), read in a session of its own that repeated the stage's
+first route and repair and gave the same figures:
+
+==========================  ==========================  ===========
+Start                       End                         Slack
+==========================  ==========================  ===========
+lane 5 ``word[2]``          lane 5 ``lookup``           -0.422 ns
+lane 4 ``word[11]``         lane 4 ``update_trunc``     -0.115 ns
+lane 4 ``word[11]``         lane 4 ``lookup``           -0.085 ns
+lane 4 ``word[11]``         lane 4 ``received[4]``      -0.064 ns
+lane 4 ``word[11]``         lane 4 ``update_mask``      -0.047 ns
+lane 4 ``word[11]``         lane 4 ``received[5]``      -0.032 ns
+lane 4 ``word[11]``         lane 4 ``received[6]``      -0.016 ns
+==========================  ==========================  ===========
+
+Both ends of the worst path hang on the same clock-control mux. Its launch
+comes through the lanes' gated tree, which starts with six padding delay
+cells (1.65 ns) behind the mux, and arrives at 5.75 ns, and its capture
+through the ungated tree at 5.05 ns, 0.48 ns of skew net of reconvergence;
+its data path of 7.2 ns holds a sg13g2_nand4_1 that takes 0.94 ns.
+
+
+6. Useful-skew trial
+====================
+
+A trial on the same tree database removed the last padding cell ahead of
+the gated lane trees of muxes 1 to 3 (0.23 to 0.28 ns each; mux 0's gated
+tree has none) and repeated the first route and repair (cores 10 to 14, 5
+threads). Setup after the repair went from -0.422 to -0.254 ns with 5
+failing endpoints (TNS -0.4 ns), but func hold at slow on the first route
+went from -0.124 to -0.653 ns before any hold repair, which the trial did
+not run. It is not in the flow.
+
+
+7. Global-route floor
+=====================
+
+flow/groute.tcl checked the floor before writing its database, so route-21
+loses its route if it misses the floor, after about two hours of reroute
+rounds. Commit 7fbe30f moves the check into make (``route/gate.done``,
+scripts/groute_gate.py), after the database is written. On hand-made logs
+the check passed at -0.150 ns, failed at -0.422 ns, failed on a log
+without a figure and on one with two, and passed at -0.422 ns with
+``GROUTE_GATE=report``. route-21's own run still has the old script.
+route-22, ``make gds`` in a clean clone of 7fbe30f on
+/var/cache/brecon/trial33 (route-21's folders up to the tree stage,
+copied, whose stamps matched), started at global routing at 04:48 and
+gave the same first-route figure (-0.852 ns).
+
+
+8. Status
+=========
+
+Neither run ended. route-21's reroute and route-22's were both in their
+overflow iterations when the session stopped, which ended them, and their
+build folders did not survive into the next session: route-21 has no
+global-route database, no routed layout and no run-table row after its
+tree stage. The causes it leaves open are the full reroute with the clock
+rule, which does not converge on this tree database, and the seven
+endpoints of section 5, all behind one clock-control mux where the gated
+and ungated lane trees arrive 0.48 ns apart.

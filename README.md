@@ -105,6 +105,10 @@ The changes of 1.2 since 1.1 are these.
   where setup has room (flow/hold_setup.tcl). Three such cells from the
   fast-corner func step had cost route-21's tree database 0.3 ns of its
   worst slack and 33 ns of its TNS (runs/route-21.rst, sections 2 and 4).
+* The global route's floor on func setup at slow (-0.2 ns) is checked by
+  make once the database is written (scripts/groute_gate.py), so that a
+  run that misses it keeps its route for a measurement with
+  `GROUTE_GATE=report`.
 * The specification and the interface state eight behaviours of the
   design that they had left out or stated wrongly: an SPI request at the
   first core edge after reset, the mask bit of a fragment that lost hits
