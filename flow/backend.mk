@@ -56,7 +56,7 @@ $(FLOW)/cts/brecon.odb: $(FLOW)/cts/inputs.sha
 
 # Global route and antenna repair
 $(FLOW)/route/global.sha: $(FLOW)/cts/brecon.odb FORCE
-	@$(STAMP) $@ $(BACKEND_TCL) flow/groute.tcl $(SDC) $(FLOW)/cts/brecon.odb
+	@$(STAMP) $@ $(BACKEND_TCL) flow/groute.tcl flow/weak_drivers.tcl $(SDC) $(FLOW)/cts/brecon.odb
 
 $(FLOW)/route/global.odb: $(FLOW)/route/global.sha
 	$(BACKEND) -log $(FLOW)/route/groute.log flow/groute.tcl > /dev/null

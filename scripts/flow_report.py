@@ -161,7 +161,7 @@ def stage_slacks(stage):
                 for m, c in STEPS}
     if stage == "groute":
         # One session at the slow corner, func only
-        return {("func", "slow"): slack_line(f"{FLOW}/route/groute.log", r"^slack global route after repair")}
+        return {("func", "slow"): slack_line(f"{FLOW}/route/groute.log", r"^slack global route after weak drivers")}
     if stage == "eco":
         return {(m, c): slack_line(f"{FLOW}/eco/report_{m}_{c}.log", rf"^slack {m} {c} after eco")
                 for m, c in STEPS}
