@@ -40,3 +40,6 @@ route-20,cts,-0.566,-7.0,0.054,,,
 route-20,groute,-1.014,-59.3,-0.093,0,,
 route-20,route,-1.227,-68.4,-0.054,,0,
 route-21,cts,-0.047,-0.0,-0.003,,,
+route-23,place,-0.248,-4.9,-1.300,,,
+route-23,cts,-0.047,-0.0,0.050,,,
+route-23,groute,0.138,0.0,-0.124,0,,

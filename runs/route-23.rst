@@ -1,0 +1,125 @@
+================================================================================
+route-23    Release 1.2: incremental global route and weak-gate buffers
+================================================================================
+
+1. Runs
+=======
+
+The machine that held route-21's and route-22's build folders was
+replaced, so route-23 starts from an empty build folder
+(/var/cache/brecon/rel24). It is ``make gds`` in a clean clone of 7fbe30f
+on cores 0 to 9, started at 14:40.
+
+=======================  ===========  ========================================
+Stage                    Ended        Figures
+=======================  ===========  ========================================
+synthesis, floorplan     14:40:53
+global placement         14:44:15
+placement                14:57:23     -0.248 ns func setup at slow, TNS -4.9
+tree stage               15:07:33     -0.047 ns, TNS -0.0; core skew 0.534 ns
+=======================  ===========  ========================================
+
+Every figure of the tree stage equals route-21's at 964bed9 (runs/route-21.rst,
+sections 2 and 4): the same repair steps (-0.977, -0.212, -0.282, -0.027 ns),
+the same three hold cells taken off failing setup paths, and the same skew
+report. The global route then repeated route-21's first route (-0.852 ns,
+TNS -23.5 ns) and repair (-0.422 ns, TNS -0.8 ns) and began the full reroute
+with the clock rule. It was stopped at 16:01, when commit 12141fe changed
+the stage (section 3), and ``make gds`` went on from the tree database in
+the same clone, pulled to 12141fe.
+
+The run table's rows for route-23 come from ``scripts/flow_report.py row``,
+except the placement row, which is the placement log's last ``slack``
+line. Its tree row gives +0.050 ns of hold from the single-corner hold
+logs, which end before the tree stage's last step; route-21 measured
+-0.003 ns (capture at fast) on the same tree database.
+
+Figures are func setup at the slow corner on global-route parasitics, from
+the stage's ``slack`` lines or from trial sessions that repeat the stage's
+first route and repair on the same tree database and give the same figures.
+
+
+2. Global-route trials
+======================
+
+Each trial is one OpenROAD session at 10 threads on the tree database of
+section 1.
+
+======================================================  ===========  =========  ============
+Trial                                                   setup        TNS        route
+======================================================  ===========  =========  ============
+first route and repair (the stage before 12141fe)       -0.422 ns    -0.8 ns    13 iterations
+then full reroute without the clock rule                -1.234 ns    -17.9 ns   75 s, no overflow
+rule on 133 clock nets over 500 um, from the first      not reached             stopped at its
+route                                                                           26th iteration
+repair, then incremental route of the changed nets      -0.424 ns    -0.7 ns    no overflow
+the same, then a buffer at 4 weak gates                 -0.092 ns    -0.2 ns
+and a second repair                                     -0.013 ns    -0.0 ns
+======================================================  ===========  =========  ============
+
+The full reroute without the rule converged at once, but it did not keep
+the wires that the repair had been timed on. Its worst path, into
+``level_0[56]`` of the merge, had a sg13g2_inv_1 driving 0.366 pF
+(1.632 ns), a net that the first route had kept short. With the rule on
+the 133 clock nets whose pins span more than 500 um (the core and bunch
+clock roots, and lanes 0 to 3's trees, whose upper and some leaf nets
+span up to 1.4 mm), the first route sat in its 26th overflow iteration
+for more than ten minutes and was stopped. With the rule on every clock
+net, route-21's reroute had run 438 iterations in five rounds.
+
+After the repair and the incremental route, the seven failing paths of
+route-21 (runs/route-21.rst, section 5) were still there. Each ran through
+a gate of the smallest drive that drove one long wire: lane 5's path into
+``lookup`` through a sg13g2_nand4_1 at 57 fF (0.942 ns) and a
+sg13g2_nand3b_1 at 63 fF (0.760 ns), lane 4's through a sg13g2_nand3_1 and
+a sg13g2_o21ai_1 (1.05 and 1.10 ns). The repair had put wire buffers
+further along these nets, not at the gates. A sg13g2_buf_4 at each such
+output, then a second repair, took the trial to -0.013 ns.
+
+A further trial listed, for each failing endpoint after the incremental
+route, the worst slack of the paths that the register launches. Lane 5's
+``lookup`` launched paths at -0.127 ns, so a later clock on it could not
+have closed its -0.424 ns. That trial's session then ended without a
+message while it inserted its first clock delay cell, and it was not
+repeated.
+
+
+3. Global-route stage at 12141fe
+================================
+
+Commit 12141fe drops the full reroute and the clock rule from
+flow/groute.tcl. After the repair, the nets that it and the placement
+legalisation changed are routed incrementally, and the stage stops if the
+router's congestion report of that route holds a violation. Then
+flow/weak_drivers.tcl, in up to three rounds, puts a sg13g2_buf_4 at the
+output of every single-drive combinational gate whose stage takes more than
+0.45 ns on a path with less than the repair's 0.15 ns margin, routes
+incrementally and repairs again.
+
+=========================================  ===========  ==========  ===========
+Step                                       func setup   TNS         hold
+=========================================  ===========  ==========  ===========
+first route                                -0.852 ns    -23.5 ns    -0.124 ns
+repair, incremental route                  -0.424 ns    -0.7 ns     -0.124 ns
+round 1: 6 weak-gate buffers               -0.092 ns    -0.2 ns
+repair after round 1                       +0.060 ns    0.0 ns
+round 2: 1 buffer, repair                  +0.130 ns    0.0 ns
+round 3: 1 buffer, repair                  +0.138 ns    0.0 ns      -0.124 ns
+=========================================  ===========  ==========  ===========
+
+The stage ended at 16:09 with +0.138 ns and TNS 0.0 ns, the first global
+route of release 1.2 to meet func setup at slow, and the floor check passed
+(``gate: global route setup 0.138 ns, floor -0.200 ns``). The hold figure
+is func at slow; the ECO repairs hold in every mode and corner on the
+extraction, as before. Detailed routing started at 16:11.
+
+Without the clock rule the detailed router routes clock nets at the default
+spacing. route-10 was routed so, and its core clock skew after detailed
+routing was 1.02 ns at slow; route-16, with the rule, read 1.094 ns, and
+its ECO's skew trims took that to 0.538 ns.
+
+
+4. Status
+=========
+
+STATUS_PLACEHOLDER

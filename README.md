@@ -19,16 +19,17 @@ three event-building defects (below), so it needs a layout of its own, and
 none has reached a GDS yet. Until a layout of 1.2 ends in SIGNOFF PASS,
 release 1.1 below stays the signed-off release.
 
-route-21 (runs/route-21.rst), the latest run, has the update-register
-placement of runs/place-11.rst and, from commit 964bed9, a last tree step
-that takes hold cells off failing func setup paths. Its tree database
-reads -0.047 ns of func setup at slow with every hold met, and its global
-route -0.852 ns before repair and -0.422 ns after it, still past the
-flow's floor of -0.2 ns. The worst paths there cross between the trees of
-the clock-control muxes (0.94 ns of skew on the worst, into lane 5's
-lookup register), and the full reroute with the clock rule runs several
-rounds of overflow iterations, each ending when the router drops the rule
-from one clock net.
+route-23 (runs/route-23.rst), the latest run, is `make gds` from an
+empty build folder. Its global route at commit 12141fe reads +0.138 ns of
+func setup at slow with TNS 0.0 ns, the first of release 1.2 to meet it:
+the stage no longer routes the whole design again after its repair, and
+buffers single-drive gates that drive long wires on the remaining slow
+paths. STATUS23_PLACEHOLDER
+
+route-21 (runs/route-21.rst) had the same tree database (-0.047 ns, every
+hold met). Its global route read -0.422 ns after repair and its full
+reroute with the clock rule did not converge; its build folder was lost
+with the machine.
 
 route-20 (runs/route-20.rst, commit eb6b366) was routed as a measurement
 past the same floor (`GROUTE_GATE=report`): -1.227 ns of func setup at
@@ -105,6 +106,17 @@ The changes of 1.2 since 1.1 are these.
   where setup has room (flow/hold_setup.tcl). Three such cells from the
   fast-corner func step had cost route-21's tree database 0.3 ns of its
   worst slack and 33 ns of its TNS (runs/route-21.rst, sections 2 and 4).
+* Global routing no longer routes the whole design again after its
+  repair, which lost the wires that the repair had been timed on (-1.234
+  ns against -0.424 ns in route-23's trial), and assigns no clock rule,
+  with which the router did not converge. The nets that the repair and
+  the legalisation change are routed incrementally, and the stage stops
+  on any congestion violation of that route. A buffer then goes at the
+  output of each single-drive gate that takes over 0.45 ns on a path
+  within the repair's margin, and the repair runs again, up to three
+  rounds (flow/weak_drivers.tcl). route-23's global route went from
+  -0.424 to +0.138 ns with 8 such buffers (runs/route-23.rst, sections 2
+  and 3).
 * The global route's floor on func setup at slow (-0.2 ns) is checked by
   make once the database is written (scripts/groute_gate.py), so that a
   run that misses it keeps its route for a measurement with
@@ -282,20 +294,18 @@ a flow stage.
 
 What stays open:
 
-* Release 1.2 has no final layout yet. route-21's global route reads
-  -0.422 ns of func setup at slow after repair, against the flow's floor
-  of -0.2 ns (runs/route-21.rst, section 5). Its worst paths cross
-  between the clock-control muxes' trees, which share only the first
-  1.5 to 1.7 ns of a 5.1 to 5.7 ns insertion delay at slow. The skew and
-  the derate on the unshared part cost the worst path 0.79 ns. Shortening the insertion
-  delay or the unshared part is the next step, judged at the tree stage
-  and global route. The targets table below and the integration notes
-  carry route-14's figures (release 1.1).
-* The full global reroute with the clock rule needs rounds of 75 to 82
-  overflow iterations, each ending when the router drops the rule from
-  one more clock net (GRT-0273), where the first route without the rule
-  takes 13. Limiting the rule to Metal5, or to clock nets without
-  sequential loads, did not converge either.
+* Release 1.2 has no final layout yet. OPEN23_PLACEHOLDER The targets
+  table below and the integration notes carry route-14's figures
+  (release 1.1).
+* Clock nets are routed without the clock rule. route-10, routed so, had
+  1.02 ns of core clock skew at slow after detailed routing, and the ECO's
+  skew trims must bring it under the limit of 0.6 ns; route-16, with the
+  rule, read 1.094 ns routed and 0.538 ns after the trims. The rule's
+  effect on the routed skew of 1.2 has not been measured.
+* The insertion delay of the core clock is 5.1 to 5.7 ns at slow, of which
+  the four clock-control muxes' trees share only the first 1.5 to 1.7 ns,
+  and the SDC's derate on the unshared part costs a path between two of
+  those trees up to about 0.35 ns (runs/route-21.rst, section 5).
 * The bench run absent_meets_start tells on which side of the start's
   cycle each step fell only from the order of the outcomes, since the
   header's check cycle is not seen at the pins. A mutation that dropped
@@ -420,7 +430,7 @@ of its inputs changes.
 |---|---|
 | `make place` | timing-driven placement, clock gate clones, repair, mirroring in the database's own order |
 | `make cts` | clock trees with every buffer over the fanout limit of 8 cloned beside itself, branch padding, shift alignment, setup and hold repair in every mode |
-| `make route` | global route, repair on its parasitics, a second full route with the clock-net rule, setup gate, antennas, fill cells, detailed route, extraction, a timing report in each mode and corner |
+| `make route` | global route, repair on its parasitics, incremental route of the changed nets, buffers at weak gates on slow paths with a second repair, setup gate, antennas, fill cells, detailed route, extraction, a timing report in each mode and corner |
 | `make eco` | skew trim (clock-mux branches, then leaves), repair in each mode and corner on the extraction, SRAM pins buffered where still over, reroute of the changed nets only, antennas, in two rounds (`ECO_ROUNDS`), each trimming again |
 | `make constants` | slew repair of the test_mode and scan_en buffer trees with their case analysis lifted, every other net held, the changed nets routed, extraction |
 | `make fanout` | check that no net drives more than the fanout limit of 8 (it fails on one that does and changes nothing), and a timing report in each mode and corner |
@@ -432,7 +442,7 @@ ECO and the DRC deck, so a release run must be planned. In route-16, from
 an empty build folder with the flow at 10 threads on ten of the 15 cores
 (a second run on the other five), synthesis to the grid took 1.5 minutes,
 global placement 6.5, placement repair and mirroring 1.5, the clock trees
-and their repair 11.5, global routing with its repair and full reroute 7,
+and their repair 11.5, global routing with its repair and the full reroute of that flow 7,
 detailed routing with antenna repair, extraction and the per-corner
 reports 1 hour 45 minutes, the ECO's two rounds 1 hour 58 minutes, and
 the fanout check, final database and GDS 6 minutes (runs/route-16.rst,
