@@ -122,4 +122,4 @@ its ECO's skew trims took that to 0.538 ns.
 4. Status
 =========
 
-STATUS_PLACEHOLDER
+Detailed routing started at 16:11; its figures are not in this record yet.

@@ -24,7 +24,7 @@ empty build folder. Its global route at commit 12141fe reads +0.138 ns of
 func setup at slow with TNS 0.0 ns, the first of release 1.2 to meet it:
 the stage no longer routes the whole design again after its repair, and
 buffers single-drive gates that drive long wires on the remaining slow
-paths. STATUS23_PLACEHOLDER
+paths. Its detailed routing started at 16:11.
 
 route-21 (runs/route-21.rst) had the same tree database (-0.047 ns, every
 hold met). Its global route read -0.422 ns after repair and its full
@@ -294,7 +294,8 @@ a flow stage.
 
 What stays open:
 
-* Release 1.2 has no final layout yet. OPEN23_PLACEHOLDER The targets
+* Release 1.2 has no final layout yet. route-23's global route meets func
+  setup at slow; its detailed routing, ECO and sign-off have not ended. The targets
   table below and the integration notes carry route-14's figures
   (release 1.1).
 * Clock nets are routed without the clock rule. route-10, routed so, had
