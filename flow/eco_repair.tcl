@@ -6,6 +6,7 @@ source flow/setup.tcl
 source flow/common.tcl
 source flow/backend.tcl
 source flow/extract.tcl
+source flow/scan_hold.tcl
 set_thread_count $threads
 
 # One corner a session, because with two loaded the divided shift clocks and
@@ -187,8 +188,22 @@ if {$corner eq "slow" && $mode ne "shift"} {
     report_slack "$mode $corner after setup"
 }
 
+set before_hold [inst_names $block]
 repair_timing -hold -hold_margin $hold_margin
 report_slack "$mode $corner after hold"
+
+# As in the tree stage, a shift-mode hold buffer that delays a scan input
+# and functional loads together is replaced by the same delay in front of
+# the scan inputs alone. On route-23's second round a 0.72 ns delay cell
+# from the shift step at fast sat on a lane's word register ahead of its
+# functional loads, and func setup at slow after the ECO read -0.789 ns
+# where the first round had left -0.012 ns.
+if {$mode eq "shift"} {
+    relocate_scan_hold $before_hold "eco $round $mode $corner" eco_${round}_${mode}_$corner
+    report_slack "$mode $corner after relocation"
+    repair_timing -hold -hold_margin $hold_margin
+    report_slack "$mode $corner after second hold"
+}
 
 # ============================================================================
 #  Legalization of new and resized cells
