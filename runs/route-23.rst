@@ -119,7 +119,65 @@ routing was 1.02 ns at slow; route-16, with the rule, read 1.094 ns, and
 its ECO's skew trims took that to 0.538 ns.
 
 
-4. Status
+4. Detailed routing
+===================
+
+The route stage ran from 16:11 to 16:35: detailed routing reached 0
+violations in its optimisation iterations, antenna repair left 2 net
+violations for the ECO's antenna passes, and the database was written at
+16:33 and extracted. route-16's stage, with the clock rule, had taken
+1 hour 45 minutes on the same cores. Each mode and corner on the
+extraction:
+
+=======  ======  ===========  ==========  ===========
+Mode     Corner  setup        TNS         hold
+=======  ======  ===========  ==========  ===========
+func     slow    +0.029 ns    0.0 ns      -0.041 ns
+func     fast    +1.182 ns    0.0 ns      -0.055 ns
+shift    slow    +1.943 ns    0.0 ns      -0.351 ns
+shift    fast    +6.677 ns    0.0 ns      -0.137 ns
+capture  slow    +1.708 ns    0.0 ns      -0.351 ns
+capture  fast    +6.638 ns    0.0 ns      -0.137 ns
+=======  ======  ===========  ==========  ===========
+
+The routed clock skew at slow failed the limit of 0.6 ns in every domain,
+as route-16's had: 0.931 ns for clk_core (route-16, with the clock rule,
+1.094 ns) and 0.674 to 0.940 ns for the shift groups; at the typical and
+fast corners every domain passed (0.309 to 0.563 ns). The ECO's trims
+estimated 0.537 ns for clk_core after them.
+
+
+5. First ECO
+============
+
+The ECO at 12141fe ran from 16:35 to about 17:10. Its first round left
+-0.012 ns of func setup at slow (TNS -0.0 ns), and its second round's func
+step repaired -0.035 ns to +0.107 ns, but the ECO's final report read:
+
+=======  ======  ===========  ==========  ===========
+Mode     Corner  setup        TNS         hold
+=======  ======  ===========  ==========  ===========
+func     slow    -0.789 ns    -11.0 ns    +0.117 ns
+func     fast    +1.283 ns    0.0 ns      +0.044 ns
+shift    slow    +1.702 ns    0.0 ns      +0.117 ns
+shift    fast    +6.595 ns    0.0 ns      +0.043 ns
+capture  slow    +1.578 ns    0.0 ns      +0.117 ns
+capture  fast    +6.563 ns    0.0 ns      -0.023 ns
+=======  ======  ===========  ==========  ===========
+
+Every failing endpoint was in lane 5. The worst path, from ``word[11]``
+into ``lookup``, began with hold34697, a sg13g2_dlygate4sd3_1 (0.719 ns at
+slow) on the register's output ahead of all its loads; the register's
+output also feeds the next scan input. The cell first appears in the
+second round's shift step at fast, after that round's func setup repair,
+and no later step timed func at slow. The tree stage already moves such
+shift hold cells in front of the scan inputs alone (flow/scan_hold.tcl);
+the ECO's hold repair did not. Commit 9eabadc makes it do so, and the ECO
+ran again from the routed database at 17:21. The constant-net stage that
+had begun on the first ECO's database was stopped.
+
+
+6. Status
 =========
 
-Detailed routing started at 16:11; its figures are not in this record yet.
+The second ECO started at 17:21.
