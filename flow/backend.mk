@@ -107,7 +107,7 @@ $(FLOW)/route/brecon.odb: $(FLOW)/route/inputs.sha
 # repairs every mode again on the first round's extraction. Each mode and
 # corner is reported at the end.
 ECO_STEPS  := func_slow func_fast shift_slow shift_fast capture_slow capture_fast
-ECO_TCL    := scripts/clock_detours.py flow/skew_trim.tcl flow/eco_repair.tcl flow/scan_hold.tcl flow/eco_route.tcl flow/eco_report.tcl flow/extract.tcl
+ECO_TCL    := scripts/clock_detours.py flow/skew_trim.tcl flow/eco_repair.tcl flow/scan_hold.tcl flow/weak_drivers.tcl flow/eco_route.tcl flow/eco_report.tcl flow/extract.tcl
 
 $(FLOW)/eco/inputs.sha: $(FLOW)/route/brecon.odb FORCE
 	@$(STAMP) $@ $(BACKEND_TCL) $(ECO_TCL) $(SDC) $(FLOW)/route/brecon.odb

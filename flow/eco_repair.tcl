@@ -183,6 +183,29 @@ if {$mode eq "func"} {
     report_slack "$mode $corner after electrical repair"
 }
 
+# Single-drive gates that drive a long wire on a path within the setup
+# margin get a buffer at their output, as in the global-route stage: after
+# route-23's second ECO the one failing path (-0.071 ns, into lane 5's
+# lookup) ran through a sg13g2_nand4_1 at 63 fF (1.05 ns) that the setup
+# repair had left. The new nets are timed without wires until the round's
+# extraction, which the next round repairs against.
+if {$corner eq "slow" && $mode eq "func"} {
+    source flow/weak_drivers.tcl
+    set dbu [$block getDbUnitsPerMicron]
+    set index 0
+    dict for {name info} [weak_stages $eco_setup_margin $weak_stage_delay] {
+        lassign $info master delay
+        set iterm [$block findITerm $name]
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell $weak_buffer_cell -net [get_nets [[$iterm getNet] getName]] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name eco_${round}_weak_buffer_$index -net_name eco_${round}_weak_net_$index
+        puts [format "eco: weak driver %s (%s) %.3f ns" $name $master $delay]
+        incr index
+    }
+    report_slack "$mode $corner after weak drivers"
+}
+
 if {$corner eq "slow" && $mode ne "shift"} {
     repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -skip_last_gasp
     report_slack "$mode $corner after setup"
