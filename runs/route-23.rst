@@ -177,7 +177,35 @@ ran again from the routed database at 17:21. The constant-net stage that
 had begun on the first ECO's database was stopped.
 
 
-6. Status
+6. Second ECO
+=============
+
+The ECO at 9eabadc ran from 17:21 to 17:54. Its shift steps moved 1 hold
+cell in the first round and 5 in the second in front of scan inputs alone.
+Its final report:
+
+=======  ======  ===========  ==========  ===========
+Mode     Corner  setup        TNS         hold
+=======  ======  ===========  ==========  ===========
+func     slow    -0.071 ns    -0.1 ns     +0.110 ns
+func     fast    +1.283 ns    0.0 ns      +0.042 ns
+shift    slow    +1.756 ns    0.0 ns      +0.110 ns
+shift    fast    +6.619 ns    0.0 ns      +0.042 ns
+capture  slow    +1.610 ns    0.0 ns      +0.110 ns
+capture  fast    +6.571 ns    0.0 ns      +0.027 ns
+=======  ======  ===========  ==========  ===========
+
+The one failing endpoint was lane 5's ``lookup`` again, from ``word[11]``,
+now without a hold cell. Its path ran through a sg13g2_nand4_1 (``_42459_``)
+driving 63 fF of wire to a wire buffer, 1.051 ns at slow, the pattern that
+the global-route stage buffers; it had not been on a path within the
+margin there. Commit 2b2009c applies the same rule in the ECO's func step
+at slow, before its setup repair, and the ECO ran again from the routed
+database at 17:56. The constant-net stage that had begun on this ECO's
+database was stopped.
+
+
+7. Status
 =========
 
-The second ECO started at 17:21.
+The third ECO started at 17:56.
