@@ -115,7 +115,7 @@ $(FLOW)/eco/inputs.sha: $(FLOW)/route/brecon.odb FORCE
 define eco_round
 	input=$(2); \
 	for step in $(3); do \
-	  MODE=$${step%_*} CORNER=$${step#*_} ECO_ROUND=$(1) ECO_INPUT=$$input ECO_SPEF=$(4) \
+	  MODE=$${step%_*} CORNER=$${step#*_} ECO_ROUND=$(1) ECO_INPUT=$$input ECO_SPEF=$(4) $(6) \
 	    $(BACKEND) -log $(FLOW)/eco/$(1)_$$step.log flow/eco_repair.tcl > /dev/null || exit 1; \
 	  grep -E '^slack|^eco' $(FLOW)/eco/$(1)_$$step.log; \
 	  input=eco/$(1)_$$step.odb; \
@@ -157,8 +157,9 @@ $(FLOW)/eco/brecon.odb: $(FLOW)/eco/inputs.sha
 	grep -hE '^trim: [a-z]' $(FLOW)/eco/trim_func.log $(FLOW)/eco/trim_shift.log
 	$(call eco_round,round1,eco/trim.odb,$(ECO_STEPS),route/brecon.spef,round1)
 	$(foreach n,$(wordlist 2,$(ECO_ROUNDS),1 2 3 4 5),$(call eco_later,$(n),$(word $(n),0 1 2 3 4)))
+	$(call eco_round,hold,eco/$(ECO_LAST).odb,$(ECO_STEPS),eco/$(ECO_LAST).spef,hold,ECO_HOLD_ONLY=1)
 	for file in odb def spef slow.spef typ.spef fast.spef; do \
-	  cp $(FLOW)/eco/$(ECO_LAST).$$file $(FLOW)/eco/brecon.$$file; \
+	  cp $(FLOW)/eco/hold.$$file $(FLOW)/eco/brecon.$$file; \
 	done
 	for step in $(ECO_STEPS); do \
 	  MODE=$${step%_*} CORNER=$${step#*_} \

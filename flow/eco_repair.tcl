@@ -15,6 +15,8 @@ set_thread_count $threads
 set mode   $::env(MODE)
 set corner $::env(CORNER)
 set round  $::env(ECO_ROUND)
+# The ECO's last round repairs hold alone (ECO_HOLD_ONLY=1)
+set hold_only [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY)}]
 
 read_corner_views [list $corner]
 read_db $build_dir/$::env(ECO_INPUT)
@@ -75,7 +77,7 @@ set before [cell_states $block]
 global_route -start_incremental
 
 set_max_transition $repair_max_slew [current_design]
-if {$mode eq "func"} {
+if {$mode eq "func" && !$hold_only} {
     set_dont_use $repair_dont_use
     # Antenna diodes count as loads in repair_design, though not in sign-off's
     # fanout check. It put unrouted trees of small buffers on 23 nets that
@@ -189,7 +191,7 @@ if {$mode eq "func"} {
 # lookup) ran through a sg13g2_nand4_1 at 63 fF (1.05 ns) that the setup
 # repair had left. The new nets are timed without wires until the round's
 # extraction, which the next round repairs against.
-if {$corner eq "slow" && $mode eq "func"} {
+if {$corner eq "slow" && $mode eq "func" && !$hold_only} {
     source flow/weak_drivers.tcl
     set dbu [$block getDbUnitsPerMicron]
     set index 0
@@ -206,7 +208,7 @@ if {$corner eq "slow" && $mode eq "func"} {
     report_slack "$mode $corner after weak drivers"
 }
 
-if {$corner eq "slow" && $mode ne "shift"} {
+if {$corner eq "slow" && $mode ne "shift" && !$hold_only} {
     repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -skip_last_gasp
     report_slack "$mode $corner after setup"
 }
