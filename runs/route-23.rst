@@ -205,7 +205,36 @@ database at 17:56. The constant-net stage that had begun on this ECO's
 database was stopped.
 
 
-7. Status
+7. Third ECO
+============
+
+The ECO at 2b2009c ran from 17:56 to 18:34. Its func steps at slow
+buffered 3 weak gates in the first round (``_42459_``, a sg13g2_inv_1 and
+another sg13g2_nand4_1) and 2 in the second; each time the setup repair
+that follows took the step to positive slack (+0.051 and +0.089 ns on the
+previous extraction). Its final report:
+
+=======  ======  ===========  ==========  ===========
+Mode     Corner  setup        TNS         hold
+=======  ======  ===========  ==========  ===========
+func     slow    +0.027 ns    0.0 ns      +0.117 ns
+func     fast    +1.281 ns    0.0 ns      +0.049 ns
+shift    slow    +1.698 ns    0.0 ns      +0.117 ns
+shift    fast    +6.581 ns    0.0 ns      +0.033 ns
+capture  slow    +1.563 ns    0.0 ns      +0.117 ns
+capture  fast    +6.557 ns    0.0 ns      -0.012 ns
+=======  ======  ===========  ==========  ===========
+
+Setup was met in every mode and corner. Hold in capture mode at fast
+missed by 12 ps at one endpoint, ``u_spi.command[1]/D`` in the shift_clk3
+group, which the second round's capture step had repaired to +0.050 ns on
+the first round's extraction before its own routing. Commit 14d9808 adds a
+last round that repairs hold alone in each mode and corner on the second
+round's extraction and routes what it changes, and the ECO ran again from
+the routed database at 18:35.
+
+
+8. Status
 =========
 
-The third ECO started at 17:56.
+The fourth ECO started at 18:35.

@@ -117,6 +117,12 @@ The changes of 1.2 since 1.1 are these.
   rounds (flow/weak_drivers.tcl). route-23's global route went from
   -0.424 to +0.138 ns with 8 such buffers (runs/route-23.rst, sections 2
   and 3).
+* The ECO's hold repair in shift mode moves a new hold buffer that
+  delays a scan input and functional loads together in front of the scan
+  inputs alone, as the tree stage does; its func step at slow buffers weak
+  gates on slow paths as the global-route stage does; and a last round
+  after the two trimming rounds repairs hold alone in each mode and corner
+  on the second round's extraction (runs/route-23.rst, sections 5 to 7).
 * The global route's floor on func setup at slow (-0.2 ns) is checked by
   make once the database is written (scripts/groute_gate.py), so that a
   run that misses it keeps its route for a measurement with
@@ -432,7 +438,7 @@ of its inputs changes.
 | `make place` | timing-driven placement, clock gate clones, repair, mirroring in the database's own order |
 | `make cts` | clock trees with every buffer over the fanout limit of 8 cloned beside itself, branch padding, shift alignment, setup and hold repair in every mode |
 | `make route` | global route, repair on its parasitics, incremental route of the changed nets, buffers at weak gates on slow paths with a second repair, setup gate, antennas, fill cells, detailed route, extraction, a timing report in each mode and corner |
-| `make eco` | skew trim (clock-mux branches, then leaves), repair in each mode and corner on the extraction, SRAM pins buffered where still over, reroute of the changed nets only, antennas, in two rounds (`ECO_ROUNDS`), each trimming again |
+| `make eco` | skew trim (clock-mux branches, then leaves), repair in each mode and corner on the extraction, SRAM pins buffered where still over, reroute of the changed nets only, antennas, in two rounds (`ECO_ROUNDS`), each trimming again, then a round that repairs hold alone |
 | `make constants` | slew repair of the test_mode and scan_en buffer trees with their case analysis lifted, every other net held, the changed nets routed, extraction |
 | `make fanout` | check that no net drives more than the fanout limit of 8 (it fails on one that does and changes nothing), and a timing report in each mode and corner |
 | `make gds` | final database, stream, seal ring, metal, Activ and GatPoly fill |
@@ -449,7 +455,10 @@ reports 1 hour 45 minutes, the ECO's two rounds 1 hour 58 minutes, and
 the fanout check, final database and GDS 6 minutes (runs/route-16.rst,
 section 6); the constant-net repair, which reroutes its few nets with the
 router's full first passes, adds about half an hour. Detailed routing
-took 3 hours 20 minutes in route-17 on five cores. The DRC deck with
+took 3 hours 20 minutes in route-17 on five cores. Without the clock rule and the
+full reroute, route-23 took 27 minutes from synthesis to the tree
+database, 7 for global routing, 23 for the route stage and about 40 for
+an ECO of two rounds (runs/route-23.rst). The DRC deck with
 every rule took 6,360 s in route-07, 13,874 s when the 1.0 layout was
 rebuilt on a second machine of the same kind, and 11,642 s in route-14 (on
 this machine, with other runs beside it for part of the time), so between
