@@ -234,7 +234,47 @@ round's extraction and routes what it changes, and the ECO ran again from
 the routed database at 18:35.
 
 
-8. Status
+8. Fourth ECO and the final layout
+==================================
+
+The ECO at 14d9808 ran from 18:35 to 19:25. Its two trimming rounds
+gave the same figures as the third ECO's. The hold round changed nets
+only where hold was under the margin: 24 nets in capture at fast
+(-0.012 ns before it), 4 in func at fast and 4 in shift at fast. The
+constant-net stage then added 6 cells on the test_mode and scan_en trees
+(worst slew 1.842 ns before, 1.500 ns after the repair and before its
+routing, at a clock mux's select pin) and routed 11 nets, and the fanout
+check found no net over 8 loads. The GDS was written at 19:39.
+
+==================  ======  =========  ==========  ===========  ==========
+Mode                Corner  ECO setup  ECO hold    final setup  final hold
+==================  ======  =========  ==========  ===========  ==========
+func                slow    +0.027 ns  +0.117 ns   +0.029 ns    +0.117 ns
+func                fast    +1.281 ns  +0.050 ns   +1.281 ns    +0.050 ns
+shift               slow    +1.698 ns  +0.117 ns   +1.699 ns    +0.117 ns
+shift               fast    +6.581 ns  +0.050 ns   +6.581 ns    +0.050 ns
+capture             slow    +1.563 ns  +0.117 ns   +1.564 ns    +0.117 ns
+capture             fast    +6.558 ns  +0.050 ns   +6.558 ns    +0.050 ns
+==================  ======  =========  ==========  ===========  ==========
+
+TNS is 0.0 ns everywhere. The final columns are the fanout stage's
+reports on the final extraction. ``make check-clock_skew`` on the final
+database read 0.514 ns for clk_core at slow and 0.441 to 0.531 ns for the
+shift groups (worst shift_clk3), against the limit of 0.6 ns, and passed in
+all 15 domains at three corners. The picture is runs/route-23.png.
+
+
+9. Status
 =========
 
-The fourth ECO started at 18:35.
+``make signoff`` in a clean clone of bfaac17, with the build folder linked
+to route-23's, started at 19:44; the content stamps matched every stage,
+so it began at the stage digests and ``signoff run``. By 20:20 it had
+passed 27 checks: lock, design, size, structure, placement, antenna,
+crossings, grid, equiv, coverage, bench (18 of 18), parasitics,
+electrical (28 of 28), slack (63 of 63), corners, macros, routing, clocks
+(39 of 39), constrained, sdc, exceptions, power, ir, gatesim (24 of 24),
+lvs (25 of 25), mutants and rtl (runs/route-23-signoff.txt). The DRC deck
+was still running when the session stopped, which ended it, so route-23
+has no verdict and the project's own checks after ``signoff run`` did not
+run from it; ``make check-clock_skew`` passed (section 8).

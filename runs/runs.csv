@@ -43,3 +43,6 @@ route-21,cts,-0.047,-0.0,-0.003,,,
 route-23,place,-0.248,-4.9,-1.300,,,
 route-23,cts,-0.047,-0.0,0.050,,,
 route-23,groute,0.138,0.0,-0.124,0,,
+route-23,route,0.029,0.0,-0.351,0,0,
+route-23,eco,0.027,0.0,0.050,0,0,
+route-23,fanout,0.029,0.0,0.050,0,0,

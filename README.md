@@ -15,16 +15,25 @@ with top module `brecon_chip`, a 90-pad ring and ten SRAM macros.
 ![Signed-off layout of release 1.1, run route-14](runs/route-14.png)
 
 **Release 1.2 is in progress, not yet signed off.** Its RTL repairs
-three event-building defects (below), so it needs a layout of its own, and
-none has reached a GDS yet. Until a layout of 1.2 ends in SIGNOFF PASS,
-release 1.1 below stays the signed-off release.
+three event-building defects (below), so it needs a layout of its own.
+route-23 has reached a GDS, but its sign-off has not ended. Until a layout
+of 1.2 ends in SIGNOFF PASS, release 1.1 below stays the signed-off
+release.
 
-route-23 (runs/route-23.rst), the latest run, is `make gds` from an
-empty build folder. Its global route at commit 12141fe reads +0.138 ns of
-func setup at slow with TNS 0.0 ns, the first of release 1.2 to meet it:
-the stage no longer routes the whole design again after its repair, and
+route-23 (runs/route-23.rst, picture runs/route-23.png), the latest run,
+is `make gds` from an empty build folder, ended at commit 14d9808. Its
+global route reads +0.138 ns of func setup at slow with TNS 0.0 ns: the
+stage no longer routes the whole design again after its repair, and
 buffers single-drive gates that drive long wires on the remaining slow
-paths. Its detailed routing started at 16:11.
+paths. On the final layout's extraction (the fanout stage's reports) func
+setup at slow is +0.029 ns, every mode and corner meets setup, and hold is
++0.050 ns or more everywhere; the project's skew check reads 0.514 ns for
+the core clock and 0.531 ns for the worst shift group at slow (limit
+0.6 ns). Its `make signoff`, started at 19:44, had passed 27 checks by
+20:20, among them slack (63 of 63), electrical, clocks, LVS (25 of 25),
+IR drop, the bench, gatesim, mutants and the RTL equivalence
+(runs/route-23-signoff.txt). The DRC deck was still running, and the
+session's stop ended it, so the layout has no verdict.
 
 route-21 (runs/route-21.rst) had the same tree database (-0.047 ns, every
 hold met). Its global route read -0.422 ns after repair and its full
@@ -300,9 +309,10 @@ a flow stage.
 
 What stays open:
 
-* Release 1.2 has no final layout yet. route-23's global route meets func
-  setup at slow; its detailed routing, ECO and sign-off have not ended. The targets
-  table below and the integration notes carry route-14's figures
+* Release 1.2 has no sign-off verdict. route-23's final layout meets
+  setup and hold in every mode and corner on the flow's own reports, and
+  its sign-off was stopped unfinished (runs/route-23.rst, section 9). The
+  targets table below and the integration notes carry route-14's figures
   (release 1.1).
 * Clock nets are routed without the clock rule. route-10, routed so, had
   1.02 ns of core clock skew at slow after detailed routing, and the ECO's
