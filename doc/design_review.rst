@@ -124,7 +124,11 @@ second reading of the plan done the same way. No requirement was eased.
        timing-driven placement at a density of 0.50, the channel's bins
        reach 56% at most after the tree, repair and ECO cells (62% in
        route-04, limit 60%), with no global-route overflow, and C4 setup
-       is met at every corner.
+       is met at every corner. Release 1.2's layout (route-24) misses the
+       bound: two bins, from x 784 to 1,198 um, hold 61% and 64% after
+       the ECO (54% at most after placement, 62% after the tree stage),
+       while global routing had no overflow and setup is met at every
+       corner. This is an open miss of release 1.2.
    * - DR-10
      - The timer checks out_d against the out_clk rise of the same core
        edge, a zero-cycle hold that fails at the slow corner, and padding

@@ -916,12 +916,12 @@ the power of each mode, that is the functional workload and shift at 50%
 toggle. Static drop scales with current, so at each mode's own power the
 limit is 2% / 1.25 = 1.6% (19.2 mV). The chip has one level, so the whole
 budget belongs to it. The plan estimated about 40 mW at the workload. The
-layout of release 1.1 (route-14, runs/units-04.rst) draws 89.60 mW at the
-typical corner at the workload: 60.0 mW on the core supply, of which the
-clock tree takes 33.05 mW, and 29.56 mW in the pads, which switch their
-board loads. Shift at 50% toggle draws 217.99 mW, 142.6 mW of it on the
-core supply. The capture cycles, simulated with random patterns, draw 48.76
-mW, 35.1 mW of it on the core supply.
+layout of release 1.2 (route-24, runs/units-06.rst) draws 93.41 mW at the
+typical corner at the workload: 63.9 mW on the core supply, of which the
+clock tree takes 36.54 mW, and 29.56 mW in the pads, which switch their
+board loads. Shift at 50% toggle draws 228.57 mW, 153.3 mW of it on the
+core supply. The capture cycles, simulated with random patterns, draw 48.62
+mW, 36.7 mW of it on the core supply.
 
 15 Timing budgets
 =================

@@ -46,3 +46,9 @@ route-23,groute,0.138,0.0,-0.124,0,,
 route-23,route,0.029,0.0,-0.351,0,0,
 route-23,eco,0.027,0.0,0.050,0,0,
 route-23,fanout,0.029,0.0,0.050,0,0,
+route-24,place,-0.248,-4.9,-1.300,,,
+route-24,cts,-0.047,-0.0,0.050,,,
+route-24,groute,0.138,0.0,-0.124,0,,
+route-24,route,0.029,0.0,-0.351,0,0,
+route-24,eco,0.027,0.0,0.050,0,0,
+route-24,fanout,0.029,0.0,0.050,0,0,
