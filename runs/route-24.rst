@@ -69,8 +69,8 @@ folder (runs/route-24-signoff.txt has their result lines):
 * ``signoff run signoff/brecon.toml -j 5 --record`` with ``--only``
   naming every check but the DRC deck, on cores 10 to 14, 02:23 to
   02:55: 28 passed, none failed, and its 17 figures were written to
-  runs/signoff.csv (a release can't record, so the figures need a run of
-  their own).
+  runs/signoff.csv (a release can't record, so the release run needed a
+  record before ``make signoff``'s run had ended).
 * ``signoff run signoff/brecon.toml -j 5 --release``, in a folder of its
   own on cores 10 to 14, 02:55 to 03:41, which compares the figures with
   that record::
@@ -83,9 +83,14 @@ folder (runs/route-24-signoff.txt has their result lines):
   counted, as in route-14.
 * ``make signoff`` with nothing on its command line, on cores 0 to 9 from
   02:22, which runs every check with the kit's extra DRC rules and then
-  the project's checks. Every check but the DRC deck had passed by
-  02:45 (rtl, the last of them, at 1,366 s), and at 04:20 the deck was in
-  the extra rules' first part, which runs on one thread.
+  the project's checks. Its ``signoff run`` ended at 04:26 in::
+
+      SIGNOFF PASS brecon: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+  Its DRC deck took 7,406 s, most of it in the first extra-rule part on
+  one thread, and the 1,184 Pad.fR markers inside the black boxes are not
+  counted. It wrote the same 17 figures to runs/signoff.csv as the
+  ``--record`` run. @MAKE_OWN@
 
 Sign-off's figures (the ``--record`` run): func setup at slow +0.029 ns
 (typical +1.132, fast +1.281), shift +1.699 ns and capture +1.564 ns at
@@ -165,10 +170,18 @@ moved out of the channel (its mean fell from 34% to 30% at global
 placement), and func setup at slow read -0.381 ns after placement
 (-0.248 ns before) and -0.385 ns after the tree stage's second setup
 repair (-0.027 ns before).
-A second trial put the same blockage at 0.85 over the channel's west end
-only (from the core's edge to x 1,405 um), where the dense bins lie: at
-global placement it read 35% and 37% in bins 2 and 3 and 32% on average
-over the channel. It had not reached the tree stage at 04:20. No trial went past the tree
+A second trial put the blockage at 0.85 over the channel's west end only
+(from the core's edge to x 1,405 um), where the dense bins lie. At global
+placement it read 35% and 37% in bins 2 and 3; after the placement stage
+48% at most there and 50% at most in the channel, with func setup at slow
+at -0.921 ns (-0.248 ns before); after the tree stage's second setup
+repair -0.108 ns (-0.027 ns before), core skew 0.597 ns at slow, and 49%
+and 57% in bins 2 and 3, with 58.4% at most in the channel (bin 6). With
+the ECO's 2 to 3 points on top, that is about at the bound, and the
+placement stage's slack was worse. The trials' change to flow/global_place.tcl is
+runs/route-24-channel-trial.patch (applied to 03a3cb6, with
+CHANNEL_MAX_DENSITY=88, and then 85 with CHANNEL_X1=1405, in the
+environment of ``make cts``). No trial went past the tree
 stage, so no layout of release 1.2 meets the channel bound yet.
 
 
@@ -200,8 +213,9 @@ notes and the specification's power paragraph take their figures from it.
 8. Status
 =========
 
-route-24's layout passes sign-off (SIGNOFF PASS with the release bars)
-and every project check except the floorplan check, whose channel bound
+route-24's layout passes sign-off (SIGNOFF PASS with every check and
+the kit's extra DRC rules, and SIGNOFF PASS with the release bars) and
+every project check except the floorplan check, whose channel bound
 of 60% it misses in two bins, besides the utilization miss already listed
 in signoff/pending. Release 1.2 is therefore not released. The picture is
 runs/route-24.png.

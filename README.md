@@ -17,17 +17,21 @@ with top module `brecon_chip`, a 90-pad ring and ten SRAM macros.
 **Release 1.2 (commit 03a3cb6) passes sign-off but misses one of the
 project's own checks, so it is not released yet.** Its run, route-24
 (runs/route-24.rst), is `make gds` from an empty build folder in a clean
-clone of that commit, and sign-off of that final layout. Judged with
-the release bars (`signoff run signoff/brecon.toml --release`, in a folder
-of its own, after a run with `--record` of every check but the DRC deck
-had written its figures to runs/signoff.csv), the layout ended in
+clone of that commit, and sign-off of that final layout. `make signoff`
+with nothing on its command line ran `signoff run` with every check, the
+kit's extra DRC rules included, and it ended in
+
+    SIGNOFF PASS brecon: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and wrote its figures to runs/signoff.csv. Judged again with the release
+bars (`signoff run signoff/brecon.toml --release`, in a folder of its
+own), the same layout ended in
 
     SIGNOFF PASS brecon: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 with its 19 figures equal to the record. At a release of over 10,000
-cells the tool leaves out the kit's extra DRC rules. `make signoff`, which runs them
-too, had passed every other check by 02:45 and was still in the extra
-rules' first part at 04:20 (runs/route-24.rst, section 3).
+cells the tool leaves out the kit's extra DRC rules, which the first run
+passed.
 
 The project's floorplan check fails on the channel's cell density, which
 design review DR-9 bounds at 60% in each 207 um bin: after the tree, the
@@ -119,10 +123,11 @@ The flow of release 1.2 differs from 1.1's as follows.
 SIGNOFF PASS with 29 passed, and 30 with the release bars). It has the
 four defects that 1.2 repairs. Its link FIFO clears both pointers by a
 four-phase handshake (specification, section 5.3), so the two resets may
-fall and rise in any order. Its layout exists only in route-14's build
-folder, with the sha256 of its views in runs/route-14-manifest.txt: its own
-commit's `make signoff` from an empty folder gives a layout that differs in
-its details, from the unstable mirroring pass that 1.2 replaces
+fall and rise in any order. Its layout was kept only in route-14's build
+folder, which did not survive the replacement of the machine; the sha256
+of its views is in runs/route-14-manifest.txt. Its own commit's `make
+signoff` from an empty folder gives a layout that differs in its details,
+from the unstable mirroring pass that 1.2 replaces
 (runs/route-15.rst).
 
 **Release 1.0 is commit e3a3868, signed off** (route-07,
@@ -138,10 +143,11 @@ What stays open:
   (60% in each 207 um bin) in two bins of route-24, 61% and 64% (x 784 to
   1,198 um). The placement stage's fanout buffers and clock gate clones
   and the tree stage's leaf buffers fill those bins more than the rest of
-  the channel (runs/route-24.rst, section 5). A partial placement blockage
-  over the channel for global placement kept the tree stage's bins at 56%
-  at most, but cost 0.36 ns of func setup after the tree stage; a repair
-  needs a new layout.
+  the channel (runs/route-24.rst, section 5). Partial placement blockages
+  for global placement were tried up to the tree stage: over the whole
+  channel they kept its bins at 56% at most but cost 0.36 ns of func setup
+  there, and over its west end only at 58.4% at most for 0.08 ns, about at
+  the bound once the ECO's cells are added. A repair needs a new layout.
 * Clock nets are routed without the clock rule, with which the global
   router did not converge. route-24's routed clock skew was 0.931 ns
   for clk_core and 0.674 to 0.940 ns for the shift groups at slow before
@@ -208,9 +214,9 @@ of a working tile's data.
 
 The table below holds each target of the specification against the figure
 measured on release 1.2's layout, route-24. Sign-off's figures come from
-its run with `--record` (every check but the DRC deck), whose figures are
-in runs/signoff.csv, and the project's own checks were run by `make
-check-NAME` on the same final layout (runs/route-24.rst, sections 3 to 5).
+its runs, whose figures are in runs/signoff.csv, and the project's own
+checks from `make check-NAME` on the same final layout and from `make
+signoff` (runs/route-24.rst, sections 3 to 5).
 Release 1.1's figures are in runs/route-14.rst and release 1.0's in
 runs/route-07.rst.
 
@@ -243,7 +249,7 @@ runs/route-07.rst.
 | Channel cell density (floorplan, design review DR-9) | 60% in each 207 um bin | 64% and 61% in the bins from x 784 to 1,198 um, 58% at most elsewhere | scripts/check_floorplan.py, route-24 | not met |
 | Router violations, antennas | 0 | 0 and 0 | sign-off routing and antenna, route-24 | met |
 | LVS | clean | clean (25 of 25 items) | sign-off lvs, route-24 | met |
-| DRC with density | clean | clean with density (1,771 s); the kit's extra rules, which a release of over 10,000 cells leaves out, had not ended at 04:20 | sign-off drc with the release bars, route-24 | met |
+| DRC with density | clean | clean, every part of the deck with density and the extra rules (7,406 s) | sign-off drc, route-24 | met |
 
 The project's own checks (the scripts above and the floorplan checker) stand
 in for what the sign-off command does not measure. The SDC sets no slew
@@ -292,11 +298,12 @@ deck with every rule took 6,360 s in route-07, 13,874 s when the 1.0
 layout was rebuilt on a second machine of the same kind, and 11,642 s in
 route-14, so between 1.8 and 3.9 hours; its first extra-rule part runs
 flat on one thread, most of it in one rule (Act.c) whose checks grow with
-the length of the rows' Activ tap strips. With the
-release bars, which leave out the extra rules, sign-off took 46 minutes
-in route-24 (its DRC deck 1,771 s), after a run with `--record` of every
-other check that took 32 minutes, and the project's checks took 32
-minutes beside them.
+the length of the rows' Activ tap strips. In route-24 the whole
+sign-off run took 2 hours 4 minutes, 7,406 s of it in the DRC deck, on
+ten cores beside other runs. With the release bars, which leave out the
+extra rules, sign-off took 46 minutes (its DRC deck 1,771 s), and the
+project's checks about 30 minutes. So `make signoff` from an empty build
+folder now takes about 5 hours on one machine of this kind.
 Each project check also runs alone as `make check-NAME`, with NAME
 one of clock_skew, hold_area, chains, tm2_spacing, floorplan, scan_shift,
 reset_x, scan_enable, ir_drop and out_link (the last reads the sign-off
