@@ -90,7 +90,11 @@ folder (runs/route-24-signoff.txt has their result lines):
   Its DRC deck took 7,406 s, most of it in the first extra-rule part on
   one thread, and the 1,184 Pad.fR markers inside the black boxes are not
   counted. It wrote the same 17 figures to runs/signoff.csv as the
-  ``--record`` run. @MAKE_OWN@
+  ``--record`` run.Its project checks
+  then ran from 04:26 to 04:56 with the same results as section 4:
+  every one passed except the floorplan check, which printed
+  ``floorplan: FAIL`` for the channel finding, and ``make signoff``
+  ended with an error, as it must.
 
 Sign-off's figures (the ``--record`` run): func setup at slow +0.029 ns
 (typical +1.132, fast +1.281), shift +1.699 ns and capture +1.564 ns at
