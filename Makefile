@@ -153,7 +153,7 @@ reset-random:
 ci-flow:
 	$(MAKE) --no-print-directory global
 	status=0; \
-	for target in report check early; do \
+	for target in report check early antenna-selftest; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

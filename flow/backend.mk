@@ -9,9 +9,9 @@ BACKEND     := FLOW_DIR=$(FLOW) $(OPENROAD)
 BACKEND_TCL := $(FLOW_SETUP) flow/backend.tcl flow/rebuffer_chains.tcl
 
 # The project's own checks, each a key of signoff/pending
-OWN_CHECKS := clock_skew hold_area chains tm2_spacing floorplan scan_shift reset_x scan_enable ir_drop out_link
+OWN_CHECKS := clock_skew hold_area chains tm2_spacing floorplan scan_shift reset_x scan_enable ir_drop out_link antenna_gds
 
-.PHONY: tree align cts groute route eco constants fanout finish gds route-image stage-timing group-hold signoff $(addprefix check-,$(OWN_CHECKS))
+.PHONY: tree align cts groute route eco constants fanout finish gds route-image stage-timing group-hold signoff antenna-selftest $(addprefix check-,$(OWN_CHECKS))
 
 # ============================================================================
 #  Stages
@@ -56,11 +56,11 @@ $(FLOW)/cts/brecon.odb: $(FLOW)/cts/inputs.sha
 
 # Global route and antenna repair
 $(FLOW)/route/global.sha: $(FLOW)/cts/brecon.odb FORCE
-	@$(STAMP) $@ $(BACKEND_TCL) flow/groute.tcl flow/weak_drivers.tcl $(SDC) $(FLOW)/cts/brecon.odb
+	@$(STAMP) $@ $(BACKEND_TCL) flow/groute.tcl flow/weak_drivers.tcl flow/macro_diodes.tcl $(SDC) $(FLOW)/cts/brecon.odb
 
 $(FLOW)/route/global.odb: $(FLOW)/route/global.sha
 	$(BACKEND) -log $(FLOW)/route/groute.log flow/groute.tcl > /dev/null
-	grep -E '^slack|GRT-0012|Total' $(FLOW)/route/groute.log
+	grep -E '^(slack|macro diodes)|GRT-0012|Total' $(FLOW)/route/groute.log
 
 # Detailed routing starts only from a global route without overflow, which
 # global_route itself refuses, and with func setup at slow nearly met on its
@@ -107,7 +107,7 @@ $(FLOW)/route/brecon.odb: $(FLOW)/route/inputs.sha
 # repairs every mode again on the first round's extraction. Each mode and
 # corner is reported at the end.
 ECO_STEPS  := func_slow func_fast shift_slow shift_fast capture_slow capture_fast
-ECO_TCL    := scripts/clock_detours.py flow/skew_trim.tcl flow/eco_repair.tcl flow/scan_hold.tcl flow/weak_drivers.tcl flow/eco_route.tcl flow/eco_report.tcl flow/extract.tcl
+ECO_TCL    := scripts/clock_detours.py flow/skew_trim.tcl flow/eco_repair.tcl flow/macro_diodes.tcl flow/scan_hold.tcl flow/weak_drivers.tcl flow/eco_route.tcl flow/eco_report.tcl flow/extract.tcl
 
 $(FLOW)/eco/inputs.sha: $(FLOW)/route/brecon.odb FORCE
 	@$(STAMP) $@ $(BACKEND_TCL) $(ECO_TCL) $(SDC) $(FLOW)/route/brecon.odb
@@ -193,12 +193,12 @@ $(FLOW)/constants/brecon.odb: $(FLOW)/constants/inputs.sha
 # it, so a net over the limit here stops the flow. The files of the
 # constant-net repair pass through unchanged.
 $(FLOW)/fanout/inputs.sha: $(FLOW)/constants/brecon.odb FORCE
-	@$(STAMP) $@ $(BACKEND_TCL) flow/fanout.tcl flow/clock_fanout.tcl flow/extract.tcl flow/stage_timing.tcl \
+	@$(STAMP) $@ $(BACKEND_TCL) flow/fanout.tcl flow/clock_fanout.tcl flow/macro_diodes.tcl flow/extract.tcl flow/stage_timing.tcl \
 	  $(FLOW)/constants/brecon.odb
 
 $(FLOW)/fanout/brecon.odb: $(FLOW)/fanout/inputs.sha
 	FANOUT_INPUT=constants/brecon.odb $(BACKEND) -log $(FLOW)/fanout/check.log flow/fanout.tcl > /dev/null; \
-	  status=$$?; grep '^fanout' $(FLOW)/fanout/check.log; exit $$status
+	  status=$$?; grep -E '^(fanout|macro diodes)' $(FLOW)/fanout/check.log; exit $$status
 	for file in def spef slow.spef typ.spef fast.spef odb; do \
 	  cp $(FLOW)/constants/brecon.$$file $(FLOW)/fanout/brecon.$$file; \
 	done
@@ -273,6 +273,16 @@ check-tm2_spacing: $(FLOW)/final/brecon.odb
 
 check-out_link:
 	$(PYTHON) scripts/out_link.py build/signoff/brecon $(FLOW)/final/out_link.rpt
+
+# Antenna ratios on the final GDS with the SRAMs' own metal and gates, by a
+# stricter copy of the kit's antenna deck (scripts/antenna_gds.py); over
+# half an hour on the full chip
+check-antenna_gds: $(FLOW)/final/brecon.gds
+	$(PYTHON) scripts/antenna_gds.py $< brecon_chip $(FLOW)/antenna --threads $(THREADS)
+
+# The same deck on a drawn gate under a Metal4 plate, bare and protected
+antenna-selftest:
+	$(PYTHON) scripts/antenna_gds.py --selftest build/antenna_selftest
 
 check-floorplan: $(FLOW)/final/brecon.odb
 	$(ODB_PY) scripts/check_floorplan.py $(FLOW)/scan/brecon.odb $< $(FLOW)/final/floorplan.rpt

@@ -234,6 +234,12 @@ if {$mode eq "shift"} {
 #  Legalization of new and resized cells
 # ============================================================================
 
+# A repair that buffers an SRAM net leaves a pin without its diode
+# (macro_diodes.tcl): the new diodes are legalised and routed with the
+# repair's cells
+source flow/macro_diodes.tcl
+insert_macro_diodes eco_${round}_${mode}_$corner
+
 # Untouched cells are locked, so that only new and resized cells move and no
 # routed pin loses its access.
 set locked {}

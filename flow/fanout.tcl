@@ -27,3 +27,8 @@ puts "fanout: [llength $over] nets over $max_fanout loads in $::env(FANOUT_INPUT
 if {[llength $over]} {
     error "fanout: [llength $over] nets over $max_fanout loads"
 }
+
+# Each SRAM input and each cell input that an SRAM output drives keeps its
+# antenna diode (macro_diodes.tcl)
+source flow/macro_diodes.tcl
+check_macro_diodes $build_dir/fanout/macro_diodes.rpt

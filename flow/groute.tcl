@@ -60,6 +60,36 @@ puts "gate: global route setup [sta::format_time [sta::worst_slack_cmd max] 3] n
 #  Antennas
 # ============================================================================
 
+# A diode at each SRAM input and beside each cell that an SRAM output
+# drives (macro_diodes.tcl). Only the new diodes move in the legalisation,
+# and their nets are routed again incrementally.
+source flow/macro_diodes.tcl
+set block [ord::get_db_block]
+global_route -start_incremental
+insert_macro_diodes groute
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match groute_diode_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+connect_supplies
+global_connect
+set report $build_dir/route/congestion_diodes.rpt
+file delete -force $report
+global_route -end_incremental -congestion_report_file $report
+if {[congestion_violations $report] > 0} {
+    error "macro diodes: incremental global route left [congestion_violations $report] congestion violations ($report)"
+}
+estimate_parasitics -global_routing
+check_macro_diodes $build_dir/route/macro_diodes.rpt
+report_slack "global route after diodes"
+
 repair_antennas $diode_cell -iterations 5 -ratio_margin 30
 check_placement
 write_db $build_dir/route/global.odb

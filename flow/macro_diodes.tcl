@@ -1,0 +1,200 @@
+# ============================================================================
+#  macro_diodes.tcl    Antenna diodes at the SRAMs' pins
+# ============================================================================
+#
+# The SRAMs' views do not show the router the metal and gates inside them,
+# so a net across an SRAM's edge can break the antenna ratio in the GDS
+# while check_antennas passes: the SRAM's own input wire takes up to 41%
+# of the limit, and a gate that an SRAM output drives is joined to the
+# output's driver only through the SRAM's upper metal. Each SRAM input
+# therefore gets a diode of its own in front of the pin, outside the halo,
+# and each cell input that an SRAM output drives gets one beside its cell.
+# The diode joins the net by the short wire between them, below the long
+# wire of the net.
+#
+# macro_diode_gaps lists the pins that lack their diode; insert_macro_diodes
+# creates one for each at its place, for the caller to legalise and route.
+# A pin's point is the centre of its cell, or for an SRAM input the point in
+# front of the pin outside the halo. The reach from that point allows for
+# the legalisation: about 140 diodes in front of each SRAM moved up to
+# 24.5 um from their points on route-25's placement.
+
+array set macro_diode_reach {input 30.0 load 15.0}
+
+# Point in front of an SRAM pin, just outside the halo, in microns
+proc macro_pin_front {iterm} {
+    global macro_halo
+    set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+    set box  [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] found px py
+    set gap  [expr {round(($macro_halo + 2.0) * $dbu)}]
+    # The edge nearest to the pin faces the route
+    set edges [list \
+        [list [expr {$py - [$box yMin]}] $px [expr {[$box yMin] - $gap}]] \
+        [list [expr {[$box yMax] - $py}] $px [expr {[$box yMax] + $gap}]] \
+        [list [expr {$px - [$box xMin]}] [expr {[$box xMin] - $gap}] $py] \
+        [list [expr {[$box xMax] - $px}] [expr {[$box xMax] + $gap}] $py]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Centre of an instance in microns
+proc inst_centre {inst} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Pins that need a diode: {net kind pin x y}, kind "input" for an SRAM
+# input and "load" for a cell input that an SRAM output drives
+proc macro_diode_pins {} {
+    global diode_cell
+    set block [ord::get_db_block]
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set name "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {[$iterm isInputSignal]} {
+                lassign [macro_pin_front $iterm] x y
+                lappend pins [list $net input $name $x $y]
+            } elseif {[$iterm isOutputSignal]} {
+                foreach load [$net getITerms] {
+                    set cell [$load getInst]
+                    set master [$cell getMaster]
+                    if {![$load isInputSignal] || [$master getType] ne "CORE"
+                        || [$master getName] eq $diode_cell} {
+                        continue
+                    }
+                    lassign [inst_centre $cell] x y
+                    lappend pins [list $net load "[$cell getName]/[[$load getMTerm] getName]" $x $y]
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+# Pins without their diode: {net kind pin x y distance}, with the distance
+# to the nearest diode of the net (-1 where it has none). A pin is served
+# where a diode of its net lies within reach of its point and the net has
+# a diode for each of its pins; where a net has too few, the pins farthest
+# from a diode lack one. ::macro_diode_far holds the largest distance of a
+# served pin of each kind.
+proc macro_diode_gaps {} {
+    global diode_cell macro_diode_reach
+    set gaps {}
+    set ::macro_diode_far [dict create input 0.0 load 0.0]
+    set by_net [dict create]
+    foreach pin [macro_diode_pins] {
+        dict lappend by_net [[lindex $pin 0] getName] $pin
+    }
+    dict for {net_name pins} $by_net {
+        set net [lindex $pins 0 0]
+        set diodes {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq $diode_cell} {
+                lappend diodes [inst_centre $inst]
+            }
+        }
+        set served {}
+        set lacking {}
+        foreach pin $pins {
+            lassign $pin net kind name x y
+            set nearest -1
+            foreach diode $diodes {
+                lassign $diode dx dy
+                set distance [expr {hypot($dx - $x, $dy - $y)}]
+                if {$nearest < 0 || $distance < $nearest} {
+                    set nearest $distance
+                }
+            }
+            if {$nearest >= 0 && $nearest <= $macro_diode_reach($kind)} {
+                lappend served [list $nearest $pin]
+            } else {
+                lappend lacking [list {*}$pin $nearest]
+            }
+        }
+        # Too few diodes on the net: the served pins farthest from one
+        # lack theirs
+        set short [expr {[llength $pins] - [llength $diodes] - [llength $lacking]}]
+        set served [lsort -real -index 0 $served]
+        if {$short > 0} {
+            foreach entry [lrange $served end-[expr {$short - 1}] end] {
+                lassign $entry nearest pin
+                lappend lacking [list {*}$pin $nearest]
+            }
+            set served [lrange $served 0 end-$short]
+        }
+        foreach entry $served {
+            lassign $entry nearest pin
+            set kind [lindex $pin 1]
+            if {$nearest > [dict get $::macro_diode_far $kind]} {
+                dict set ::macro_diode_far $kind $nearest
+            }
+        }
+        lappend gaps {*}$lacking
+    }
+    return $gaps
+}
+
+# One diode for each pin without one, placed at its point and connected;
+# the caller legalises the new cells and routes their nets. Returns the
+# number of diodes made.
+proc insert_macro_diodes {prefix} {
+    global diode_cell
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $diode_cell]
+    set gaps   [macro_diode_gaps]
+    set index  0
+    set counts [dict create input 0 load 0]
+    foreach gap $gaps {
+        lassign $gap net kind name x y
+        while {[$block findInst ${prefix}_diode_$index] ne "NULL"} {
+            incr index
+        }
+        set inst [odb::dbInst_create $block $master ${prefix}_diode_$index]
+        $inst setLocation [expr {round($x * $dbu - 0.72 * $dbu)}] [expr {round($y * $dbu - 1.89 * $dbu)}]
+        $inst setPlacementStatus PLACED
+        # The tree's nets are held from the repairs by dont_touch, which
+        # also refuses a new connection
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        [$inst findITerm A] connect $net
+        $net setDoNotTouch $held
+        dict incr counts $kind
+    }
+    puts [format "macro diodes: %s %d made, %d at SRAM inputs and %d at cells that SRAM outputs drive" \
+        $prefix [llength $gaps] [dict get $counts input] [dict get $counts load]]
+    return [llength $gaps]
+}
+
+# Fails with a listing where a pin lacks its diode
+proc check_macro_diodes {report} {
+    set pins [llength [macro_diode_pins]]
+    set gaps [macro_diode_gaps]
+    set handle [open $report w]
+    set far [format "farthest diode %.1f um from an SRAM input's point, %.1f um from a cell" \
+        [dict get $::macro_diode_far input] [dict get $::macro_diode_far load]]
+    puts $handle [format "%d pins need a diode, %d lack one (reach %.1f um at SRAM inputs, %.1f um at cells); %s" \
+        $pins [llength $gaps] $::macro_diode_reach(input) $::macro_diode_reach(load) $far]
+    foreach gap $gaps {
+        lassign $gap net kind name x y distance
+        puts $handle [format "%-6s %-50s net %-30s at (%.2f, %.2f) nearest free diode %.2f um" \
+            $kind $name [$net getName] $x $y $distance]
+    }
+    close $handle
+    puts [format "macro diodes: %d pins need a diode, %d lack one; %s" $pins [llength $gaps] $far]
+    if {[llength $gaps] > 0} {
+        error "macro diodes: [llength $gaps] pins without their diode ($report)"
+    }
+}
