@@ -62,22 +62,12 @@ puts "gate: global route setup [sta::format_time [sta::worst_slack_cmd max] 3] n
 
 # A diode at each SRAM input and beside each cell that an SRAM output
 # drives (macro_diodes.tcl). Only the new diodes move in the legalisation,
-# and their nets are routed again incrementally.
+# the cells' diodes first, since the SRAM's input diodes crowd the same
+# rows in front of it, and their nets are routed again incrementally.
 source flow/macro_diodes.tcl
-set block [ord::get_db_block]
 global_route -start_incremental
-insert_macro_diodes groute
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match groute_diode_* [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+legalise_new_cells [insert_macro_diodes groute load]
+legalise_new_cells [insert_macro_diodes groute input]
 connect_supplies
 global_connect
 set report $build_dir/route/congestion_diodes.rpt

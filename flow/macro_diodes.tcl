@@ -16,10 +16,13 @@
 # creates one for each at its place, for the caller to legalise and route.
 # A pin's point is the centre of its cell, or for an SRAM input the point in
 # front of the pin outside the halo. The reach from that point allows for
-# the legalisation: about 140 diodes in front of each SRAM moved up to
-# 24.5 um from their points on route-25's placement.
+# the legalisation in the crowded rows in front of each SRAM, which hold
+# about 140 input diodes and the cells that its outputs drive: on route-25's
+# tree database it moved cells' diodes up to 22.3 um and input diodes up to
+# 31.3 um from their points. The GDS check (scripts/antenna_gds.py) judges
+# whether they protect.
 
-array set macro_diode_reach {input 30.0 load 15.0}
+array set macro_diode_reach {input 35.0 load 25.0}
 
 # Point in front of an SRAM pin, just outside the halo, in microns
 proc macro_pin_front {iterm} {
@@ -146,19 +149,22 @@ proc macro_diode_gaps {} {
     return $gaps
 }
 
-# One diode for each pin without one, placed at its point and connected;
-# the caller legalises the new cells and routes their nets. Returns the
-# number of diodes made.
-proc insert_macro_diodes {prefix} {
+# One diode for each pin of the given kinds without one, placed at its
+# point and connected; the caller legalises the new cells and routes their
+# nets. Returns the new diodes.
+proc insert_macro_diodes {prefix {kinds {input load}}} {
     global diode_cell
     set block  [ord::get_db_block]
     set dbu    [$block getDbUnitsPerMicron]
     set master [[ord::get_db] findMaster $diode_cell]
-    set gaps   [macro_diode_gaps]
     set index  0
+    set made   {}
     set counts [dict create input 0 load 0]
-    foreach gap $gaps {
+    foreach gap [macro_diode_gaps] {
         lassign $gap net kind name x y
+        if {$kind ni $kinds} {
+            continue
+        }
         while {[$block findInst ${prefix}_diode_$index] ne "NULL"} {
             incr index
         }
@@ -172,10 +178,30 @@ proc insert_macro_diodes {prefix} {
         [$inst findITerm A] connect $net
         $net setDoNotTouch $held
         dict incr counts $kind
+        lappend made $inst
     }
     puts [format "macro diodes: %s %d made, %d at SRAM inputs and %d at cells that SRAM outputs drive" \
-        $prefix [llength $gaps] [dict get $counts input] [dict get $counts load]]
-    return [llength $gaps]
+        $prefix [llength $made] [dict get $counts input] [dict get $counts load]]
+    return $made
+}
+
+# Legalises the given new cells alone: every other placed cell is locked
+proc legalise_new_cells {cells} {
+    set new [dict create]
+    foreach inst $cells {
+        dict set new [$inst getName] 1
+    }
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 }
 
 # Fails with a listing where a pin lacks its diode
