@@ -52,3 +52,7 @@ route-24,groute,0.138,0.0,-0.124,0,,
 route-24,route,0.029,0.0,-0.351,0,0,
 route-24,eco,0.027,0.0,0.050,0,0,
 route-24,fanout,0.029,0.0,0.050,0,0,
+route-25,groute,0.138,0.0,-0.124,0,,
+route-25,route,0.054,0.0,-0.429,0,0,
+route-25,eco,0.043,0.0,0.050,0,0,
+route-25,fanout,0.036,0.0,0.049,0,0,

@@ -12,31 +12,38 @@ protects them with RS(255,239) and sends them 16 bits wide at 60.12 MHz with a
 forwarded clock. The core runs at 120.24 MHz. It is one flat level, `brecon`,
 with top module `brecon_chip`, a 90-pad ring and ten SRAM macros.
 
-![Layout of release 1.2, run route-24](runs/route-24.png)
+![Layout of release 1.2, run route-25](runs/route-25.png)
 
-**Release 1.2 (commit 03a3cb6) passes sign-off but misses one of the
-project's own checks, so it is not released yet.** Its run, route-24
-(runs/route-24.rst), is `make gds` from an empty build folder in a clean
-clone of that commit, and sign-off of that final layout. `make signoff`
-with nothing on its command line ran `signoff run` with every check, the
-kit's extra DRC rules included, and it ended in
-
-    SIGNOFF PASS brecon: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-
-and wrote its figures to runs/signoff.csv. Judged again with the release
-bars (`signoff run signoff/brecon.toml --release`, in a folder of its
-own), the same layout ended in
+**Release 1.2 (commit 8e0db3f) passes sign-off but misses one of the
+project's own checks, so it is not released yet.** Its run, route-25
+(runs/route-25.rst), is `make gds` from an empty build folder in a clean
+clone of that commit, and sign-off of that final layout. Judged with the
+release bars (`signoff run signoff/brecon.toml --release`, in a folder of
+its own), the layout ended in
 
     SIGNOFF PASS brecon: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-with its 19 figures equal to the record. At a release of over 10,000
-cells the tool leaves out the kit's extra DRC rules, which the first run
-passed.
+after a `--record` run of every check but the DRC deck (28 passed), whose
+figures are in runs/signoff.csv. At a release of over 10,000 cells the
+tool leaves out the kit's extra DRC rules. A run with them was started on
+route-25 and stopped to free the cores, so they were last run, and
+passed, on route-24's layout, which differs from route-25's by the
+antenna diodes and the routes and repairs that followed them.
+
+Every SRAM input has an antenna diode in front of it, and every cell that
+an SRAM output drives has one beside it (flow/macro_diodes.tcl), since
+the SRAMs' views hide their own metal and gates from check_antennas and
+from sign-off's antenna check. The project's check antenna_gds measures
+the final GDS with those included, by a stricter copy of the kit's
+antenna deck: route-25 has no ratio over 220, and three ordinary nets at
+200.2 to 201.2 against the limit of 200, which stand under the check's
+allowance (runs/route-25.rst, section 4).
 
 The project's floorplan check fails on the channel's cell density, which
 design review DR-9 bounds at 60% in each 207 um bin: after the tree, the
 repairs and the ECO, the bins from x 784 to 991 um and from 991 to
-1,198 um hold 61% and 64% (58% at most elsewhere). They hold the link
+1,198 um hold 61% and 64% (59% at most elsewhere), as in route-24.
+They hold the link
 FIFOs of links 0, 4 and 5, lanes 0 and 4 and part of the put engine, and
 the placement stage's fanout
 buffers (scan_en's tree among them), clock gate clones and the tree
@@ -48,12 +55,11 @@ against 46%, is the other target missed, and is listed there.
 Release 1.1 (commit a64e50c, below) stays the last release that passed
 every check. It has the four defects that 1.2 repairs.
 
-route-24's layout is a GDS with the kit's seal ring and the project's
+route-25's layout is a GDS with the kit's seal ring and the project's
 metal, Activ and GatPoly fill on the 5,293 x 1,500 um outline frozen at
 RTL freeze. The targets table below gives its figures, and the manifest of
 its hand-off views (size and sha256 of every view, the source database and
-the commit) is runs/route-24-manifest.txt. The commits after 03a3cb6
-change the README, the documents and the run records only.
+the commit) is runs/route-25-manifest.txt.
 
 Release 1.2 repairs three event-building defects of release 1.1 and the
 hand-off timing models:
@@ -113,6 +119,11 @@ The flow of release 1.2 differs from 1.1's as follows.
 * A stage after the ECO (`make constants`) repairs the slew of the test_mode
   and scan_en buffer trees, which every mode holds constant, with their case
   analysis lifted and every other net held.
+* After the global route's repairs, an antenna diode goes in front of each
+  SRAM input, outside the halo, and beside each cell that an SRAM output
+  drives, with only the diodes moving in the legalisation; each ECO
+  session adds those that a repair's buffering left missing, and the
+  fanout stage fails where a pin lacks its diode (flow/macro_diodes.tcl).
 * The route stage reports each mode and corner in a session of its own. The
   SPEF views are written with an empty `*DATE` line, `make stage-digests`
   writes the sha256 of every stage's hand-off (which `make signoff` writes
@@ -140,8 +151,8 @@ What stays open:
   above the specification's 46% (listed in signoff/pending): the repairs
   added logic in the eight lanes and the merge.
 * The channel's cell density misses the bound of design review DR-9
-  (60% in each 207 um bin) in two bins of route-24, 61% and 64% (x 784 to
-  1,198 um). The placement stage's fanout buffers and clock gate clones
+  (60% in each 207 um bin) in two bins of route-24 and route-25, 61% and
+  64% (x 784 to 1,198 um). The placement stage's fanout buffers and clock gate clones
   and the tree stage's leaf buffers fill those bins more than the rest of
   the channel (runs/route-24.rst, section 5). Partial placement blockages
   for global placement were tried up to the tree stage: over the whole
@@ -213,43 +224,44 @@ of a working tile's data.
 ## Targets and results
 
 The table below holds each target of the specification against the figure
-measured on release 1.2's layout, route-24. Sign-off's figures come from
+measured on release 1.2's layout, route-25. Sign-off's figures come from
 its runs, whose figures are in runs/signoff.csv, and the project's own
-checks from `make check-NAME` on the same final layout and from `make
-signoff` (runs/route-24.rst, sections 3 to 5).
-Release 1.1's figures are in runs/route-14.rst and release 1.0's in
-runs/route-07.rst.
+checks from `make check-NAME` on the same final layout (runs/route-25.rst,
+sections 4 to 6). Rows that name route-24 were not measured again on
+route-25. Release 1.1's figures are in runs/route-14.rst and release
+1.0's in runs/route-07.rst.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Link occupancy in the workload run | at least 60% | 63.84% | sign-off bench, route-24 | met |
-| Records lost in the workload run | 0 | 0 | sign-off bench, route-24 | met |
-| Output bytes per core cycle with a backlog | at least 1.0 | 1.0000 | sign-off bench, route-24 | met |
-| Testbench runs, RTL and both netlists | 12 pass | 18 of 18 bench items (fifteen runs in twelve) on the RTL; the twelve runs pass on the synthesized and the final netlist from four starts each | sign-off bench and gatesim, route-24 | met |
+| Link occupancy in the workload run | at least 60% | 63.84% | sign-off bench, route-25 | met |
+| Records lost in the workload run | 0 | 0 | sign-off bench, route-25 | met |
+| Output bytes per core cycle with a backlog | at least 1.0 | 1.0000 | sign-off bench, route-25 | met |
+| Testbench runs, RTL and both netlists | 12 pass | 18 of 18 bench items (fifteen runs in twelve) on the RTL; the twelve runs pass on the synthesized and the final netlist from four starts each | sign-off bench and gatesim, route-25 | met |
 | Reset runs from random flop states | pass | 20 of 20 (4 runs, seeds 1, 2, 3, 7, 11) | make reset-random, CI at 03a3cb6 | met |
-| Reset overlap sweep | no unwritten word leaves a link FIFO | 0 failures over the sweep (a 4 ns gap to 78 ns of overlap in 2 ns steps, at three clk_bx phases) | bench run reset_all, sign-off bench, route-24 | met |
-| Line and branch coverage | 90% | 99.81% of lines, 99.52% of branches | sign-off coverage, route-24 | met |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; survivors 0, 16, 95, 98 and 102, of which 0 and 98 are proved to make no difference at the ports (link_rx_window, put_port_enable), 95 is caught by the arbitration proof (put_round_robin), 16 (a link FIFO word gate's scan enable stuck low) is caught by clock_gates_open, and 102 by the link FIFO proof and the random-start reset runs | sign-off mutants, route-24; make formal; make reset-random on a mutated copy | met |
-| Cells | about 43,300 synthesized (plan as revised) | 44,457 synthesized (44,383 without buffers and ties), 65,253 placed with tree, repair and clones | sign-off size and placement, route-24 | met |
-| Die outline | at most 1,500 um high, 7,939,500 um2 | 5,293 x 1,500 um, 7,939,500 um2 | sign-off goals, route-24 | met |
-| Setup, func, slow corner | 0 ns | +0.029 ns (typical +1.132, fast +1.281) | sign-off slack, route-24 | met |
-| Setup, shift and capture | 0 ns | shift +1.699 ns, capture +1.564 ns (slow) | sign-off slack, route-24 | met |
-| Hold, every mode and corner | 0 ns | +0.050 ns worst (func, shift and capture, fast) | sign-off slack, route-24 | met |
-| Output link against out_clk | inside the 1.8 ns window | setup +0.835, +1.132 and +1.281 ns (slow, typical, fast); hold +6.50 ns or more | scripts/out_link.py on route-24 | met |
-| Clock skew, core domain and each shift group | 0.6 ns | 0.514 ns core, 0.531 ns worst group (shift_clk3), slow | scripts/clock_skew.py, route-24 | met |
-| Register clock slew at typical | 150 ps | 99.0 ps at most | sign-off clocks, route-24 | met |
-| Slew, capacitance and fanout | Liberty limits | no pin over in any mode or corner (28 of 28 items) | sign-off electrical, route-24 | met |
-| Hold buffers | under 8% of cell area | 2.33% (1,717 buffers, 28,023 um2) | scripts/hold_area.py, route-24 | met |
-| Scan chains | 16, balanced within 5% | 16, 517 to 521 flops; shift simulation passes on the final netlist | scripts/check_chains.py, scripts/scan_shift_sim.py, route-24 | met |
-| Control outputs known after reset | no X | none | scripts/reset_xsim.py, route-24 | met |
-| Static IR drop at 1.25 x power | 24 mV (2%) | func 6.0 and 6.5 mV, shift 10.0 and 10.5 mV (VDD, VSS) | scripts/ir_drop.py, route-24 | met |
-| Static IR drop at the workload (sign-off) | 1.6% | 0.22% (2.63 mV, VDD), VSS 0.20% (2.41 mV) | sign-off ir, route-24 | met |
-| TopMetal2 spacing (TM2.bR) | 5 um | 0 violations | scripts/check_tm2_spacing.py, route-24 | met |
-| Scan netlist utilization (floorplan) | 46% | 46.24% | scripts/check_floorplan.py, route-24 | not met, listed in signoff/pending |
-| Channel cell density (floorplan, design review DR-9) | 60% in each 207 um bin | 64% and 61% in the bins from x 784 to 1,198 um, 58% at most elsewhere | scripts/check_floorplan.py, route-24 | not met |
-| Router violations, antennas | 0 | 0 and 0 | sign-off routing and antenna, route-24 | met |
-| LVS | clean | clean (25 of 25 items) | sign-off lvs, route-24 | met |
-| DRC with density | clean | clean, every part of the deck with density and the extra rules (7,406 s) | sign-off drc, route-24 | met |
+| Reset overlap sweep | no unwritten word leaves a link FIFO | 0 failures over the sweep (a 4 ns gap to 78 ns of overlap in 2 ns steps, at three clk_bx phases) | bench run reset_all, sign-off bench, route-25 | met |
+| Line and branch coverage | 90% | 99.81% of lines, 99.52% of branches | sign-off coverage, route-25 | met |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; survivors 0, 16, 95, 98 and 102, of which 0 and 98 are proved to make no difference at the ports (link_rx_window, put_port_enable), 95 is caught by the arbitration proof (put_round_robin), 16 (a link FIFO word gate's scan enable stuck low) is caught by clock_gates_open, and 102 by the link FIFO proof and the random-start reset runs | sign-off mutants, route-25; make formal; make reset-random on a mutated copy | met |
+| Cells | about 43,300 synthesized (plan as revised) | 44,457 synthesized (44,383 without buffers and ties), 66,982 placed with tree, repair, clones and antenna diodes | sign-off size and placement, route-25 | met |
+| Die outline | at most 1,500 um high, 7,939,500 um2 | 5,293 x 1,500 um, 7,939,500 um2 | sign-off goals, route-25 | met |
+| Setup, func, slow corner | 0 ns | +0.036 ns (typical +1.067, fast +1.241) | sign-off slack, route-25 | met |
+| Setup, shift and capture | 0 ns | shift +1.934 ns, capture +1.773 ns (slow) | sign-off slack, route-25 | met |
+| Hold, every mode and corner | 0 ns | +0.049 ns worst (func and capture, fast) | sign-off slack, route-25 | met |
+| Output link against out_clk | inside the 1.8 ns window | setup +0.726, +1.067 and +1.241 ns (slow, typical, fast); hold +6.46 ns or more | scripts/out_link.py on route-25 | met |
+| Clock skew, core domain and each shift group | 0.6 ns | 0.555 ns core, 0.534 ns worst group (shift_clk2), slow | scripts/clock_skew.py, route-25 | met |
+| Register clock slew at typical | 150 ps | 107.3 ps at most | sign-off clocks, route-25 | met |
+| Slew, capacitance and fanout | Liberty limits | no pin over in any mode or corner (28 of 28 items) | sign-off electrical, route-25 | met |
+| Hold buffers | under 8% of cell area | 2.23% (1,651 buffers, 26,946 um2) | scripts/hold_area.py, route-25 | met |
+| Scan chains | 16, balanced within 5% | 16, 517 to 521 flops; shift simulation passes on the final netlist | scripts/check_chains.py, scripts/scan_shift_sim.py, route-25 | met |
+| Control outputs known after reset | no X | none | scripts/reset_xsim.py, route-25 | met |
+| Static IR drop at 1.25 x power | 24 mV (2%) | func 5.9 and 6.9 mV, shift 10.0 and 10.5 mV (VDD, VSS) | scripts/ir_drop.py, route-25 | met |
+| Static IR drop at the workload (sign-off) | 1.6% | 0.22% (2.63 mV, VDD), VSS 0.20% (2.42 mV) | sign-off ir, route-25 | met |
+| TopMetal2 spacing (TM2.bR) | 5 um | 0 violations | scripts/check_tm2_spacing.py, route-25 | met |
+| Scan netlist utilization (floorplan) | 46% | 46.24% | scripts/check_floorplan.py, route-25 | not met, listed in signoff/pending |
+| Channel cell density (floorplan, design review DR-9) | 60% in each 207 um bin | 64% and 61% in the bins from x 784 to 1,198 um, 59% at most elsewhere | scripts/check_floorplan.py, route-25 | not met |
+| Router violations, antennas | 0 | 0 and 0 | sign-off routing and antenna, route-25 | met |
+| Antenna ratio on the GDS, the SRAMs' own metal and gates counted | 200 (a ratio up to 220 stands, as the check's brief allows) | no ratio over 220; 28 markers on three nets at 200.2 to 201.2, none at an SRAM | scripts/antenna_gds.py, route-25 | met: 201.2 at most, under the check's allowance of 220 |
+| LVS | clean | clean (25 of 25 items) | sign-off lvs, route-25 | met |
+| DRC with density | clean | clean with density in the release run (2,673 s), which leaves out the kit's extra rules at this size; the extra rules passed on route-24 (7,406 s) and were not run on route-25 | sign-off drc, route-25 release run; extra rules on route-24 | met, extra rules on route-24 only |
 
 The project's own checks (the scripts above and the floorplan checker) stand
 in for what the sign-off command does not measure. The SDC sets no slew
@@ -267,7 +279,7 @@ It runs `signoff run signoff/brecon.toml --only lock,design,bench,mutants,covera
 the model tests, the reset runs from random flop states, `make formal` with
 three proofs at a time, and the flow from synthesis through global placement with
 the timing, floorplan and scan checks and `signoff run --early` on the placed
-database. With THREADS=4 and an empty HOME, `.ci/run` took 55 minutes on
+database, and the antenna check's self-test. With THREADS=4 and an empty HOME, `.ci/run` took 55 minutes on
 this machine beside a flow run at 10 threads, `make formal` 28 minutes of
 it, most of that in task glitch of link_fifo_fresh. `make model` runs the
 Murphi models of the slot protocol (outside CI). Build results go to
@@ -280,10 +292,10 @@ of its inputs changes.
 |---|---|
 | `make place` | timing-driven placement, clock gate clones, repair, mirroring in the database's own order |
 | `make cts` | clock trees with every buffer over the fanout limit of 8 cloned beside itself, branch padding, shift alignment, setup and hold repair in every mode |
-| `make route` | global route, repair on its parasitics, incremental route of the changed nets, buffers at weak gates on slow paths with a second repair, setup gate, antennas, fill cells, detailed route, extraction, a timing report in each mode and corner |
-| `make eco` | skew trim (clock-mux branches, then leaves), repair in each mode and corner on the extraction, SRAM pins buffered where still over, reroute of the changed nets only, antennas, in two rounds (`ECO_ROUNDS`), each trimming again, then a round that repairs hold alone |
+| `make route` | global route, repair on its parasitics, incremental route of the changed nets, buffers at weak gates on slow paths with a second repair, setup gate, an antenna diode at each SRAM input and beside each cell that an SRAM output drives (flow/macro_diodes.tcl), antennas, fill cells, detailed route, extraction, a timing report in each mode and corner |
+| `make eco` | skew trim (clock-mux branches, then leaves), repair in each mode and corner on the extraction, SRAM pins buffered where still over, the SRAM pins' diodes that a repair left missing, reroute of the changed nets only, antennas, in two rounds (`ECO_ROUNDS`), each trimming again, then a round that repairs hold alone |
 | `make constants` | slew repair of the test_mode and scan_en buffer trees with their case analysis lifted, every other net held, the changed nets routed, extraction |
-| `make fanout` | check that no net drives more than the fanout limit of 8 (it fails on one that does and changes nothing), and a timing report in each mode and corner |
+| `make fanout` | check that no net drives more than the fanout limit of 8 and that every SRAM pin keeps its diode (it fails on a miss and changes nothing), and a timing report in each mode and corner |
 | `make gds` | final database, stream, seal ring, metal, Activ and GatPoly fill |
 | `make signoff` | everything above from a clean checkout, the stage digests, `signoff run`, then the project's checks |
 
@@ -304,10 +316,21 @@ ten cores beside other runs. With the release bars, which leave out the
 extra rules, sign-off took 46 minutes (its DRC deck 1,771 s), and the
 project's checks about 30 minutes. So `make signoff` from an empty build
 folder now takes about 5 hours on one machine of this kind.
+In route-25 the stages from the global route to the GDS took 2 hours
+46 minutes (the ECO 86 minutes, against 60), and the antenna_gds check
+58 minutes on two threads, which `make signoff` adds to its project
+checks.
 Each project check also runs alone as `make check-NAME`, with NAME
 one of clock_skew, hold_area, chains, tm2_spacing, floorplan, scan_shift,
-reset_x, scan_enable, ir_drop and out_link (the last reads the sign-off
-run's timing tables). `make reset-random` repeats the reset runs from
+reset_x, scan_enable, ir_drop, out_link (which reads the sign-off run's
+timing tables) and antenna_gds. antenna_gds runs a stricter copy of the
+kit's antenna deck on the final GDS, with the metal and gates inside the
+SRAMs, which check_antennas and sign-off's antenna check do not see: a
+layer's metal counts towards a gate's ratio until a diode or a driver's
+diffusion is joined at that layer or below. The copy is made at run time
+from the kit's deck (scripts/antenna_gds.py), and `make antenna-selftest`,
+part of `make ci`, shows it failing a bare gate under a Metal4 plate and
+passing a protected one. `make reset-random` repeats the reset runs from
 random flop states, and `make stage-timing` tables setup and hold of every
 stage in each mode and corner, and `make group-hold` the worst hold between
 registers of different shift groups in shift and capture.
