@@ -154,7 +154,7 @@ and SRAM output registers, and the timestamp and allocation time of the
 slot entries. The framer has no clock gate.
 
 In the layout each gate of the netlist is cloned into gates of eight
-registers or fewer within 80 um, each with one sg13g2_buf_8 leaf buffer
+registers or fewer within 80 um, each with one sg13g2_buf_4 leaf buffer
 below it. A gate that drives a tree of its own arrives about 1 ns ahead of
 its registers, which the gating check loses from the enable path, and the
 gate cell alone cannot hold the register clock slew at the typical corner
@@ -862,7 +862,10 @@ tie cell, at most eight of them, and every other tied pin has a tie of its
 own, so that 2,484 tied pins take 1,608 tie cells. With a tie for each pin,
 the delay-mapped netlist filled the frozen core to 46.2% (route-05). Shared
 SRAM ties bring the scan netlist to 854,131 um2 of cells and the core to
-45.98% (route-06).
+45.98% (route-06). In the layout, after global placement, the ties of
+pins within one 30 um square are merged, eight pins at most to a tie, so
+that they take less of the channel; the scan netlist's utilization is
+measured before that.
 
 13.3 Macro placement
 --------------------

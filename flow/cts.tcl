@@ -77,7 +77,10 @@ puts "fanout: $tree_clones tree buffers cloned, $tree_over nets over $max_fanout
 # puts the gate about 1 ns ahead of its registers. The tree is replaced by
 # one leaf buffer, so that the balancing below can delay the gate itself.
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
-set gate_leaf_cell sg13g2_buf_8
+# sg13g2_buf_4 keeps the registers' clock slew at 60 ps at most at the
+# typical corner (44 ps with sg13g2_buf_8, on route-25's extracted layout)
+# for 61% of the area.
+set gate_leaf_cell sg13g2_buf_4
 set removed_buffers 0
 set removed_loads 0
 set leaf_buffers 0

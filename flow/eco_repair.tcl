@@ -256,6 +256,7 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+pull_lacking_diodes
 check_placement
 
 # ============================================================================

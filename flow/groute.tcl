@@ -68,6 +68,7 @@ source flow/macro_diodes.tcl
 global_route -start_incremental
 legalise_new_cells [insert_macro_diodes groute load]
 legalise_new_cells [insert_macro_diodes groute input]
+pull_lacking_diodes
 connect_supplies
 global_connect
 set report $build_dir/route/congestion_diodes.rpt

@@ -204,6 +204,168 @@ proc legalise_new_cells {cells} {
     }
 }
 
+# Where a pin still lacks its diode after legalise_new_cells, because the
+# rows around its point are full, the net's nearest diode is locked on a
+# site at the point (beside the cell, for a cell's pin) and the cells within
+# macro_diode_window um of the point, the pin's own cell aside, are
+# legalised again around it. Every other cell stays locked. Returns the
+# number of pins so treated.
+set macro_diode_window 12.0
+
+# Row, site x and orientation of the site nearest a point, in database units
+proc row_site_at {x y} {
+    set block [ord::get_db_block]
+    set best ""
+    set best_distance -1
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$x < [$box xMin] || $x > [$box xMax]} {
+            continue
+        }
+        set d [expr {abs($y - [$box yMin])}]
+        if {$best eq "" || $d < $best_distance} {
+            set best $row
+            set best_distance $d
+        }
+    }
+    if {$best eq ""} {
+        return {}
+    }
+    set box   [$best getBBox]
+    set pitch [$best getSpacing]
+    set sx    [expr {[$box xMin] + (($x - [$box xMin]) / $pitch) * $pitch}]
+    return [list $sx [$box yMin] [$best getOrient]]
+}
+
+proc pull_lacking_diodes {} {
+    global diode_cell macro_diode_window
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set width [[[ord::get_db] findMaster $diode_cell] getWidth]
+    set free  [dict create]
+    set held  [dict create]
+    set pulled {}
+    set gaps  [macro_diode_gaps]
+    # The cells of the pins stay where they are
+    foreach gap $gaps {
+        lassign $gap net kind name
+        if {$kind eq "load"} {
+            set cell [$block findInst [lindex [split $name /] 0]]
+            dict set held [$cell getName] $cell
+        }
+    }
+    foreach gap $gaps {
+        lassign $gap net kind name x y distance
+        set best ""
+        set best_distance -1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] ne $diode_cell || [dict exists $held [$inst getName]]} {
+                continue
+            }
+            lassign [inst_centre $inst] dx dy
+            set d [expr {hypot($dx - $x, $dy - $y)}]
+            if {$best eq "" || $d < $best_distance} {
+                set best $inst
+                set best_distance $d
+            }
+        }
+        if {$best eq ""} {
+            continue
+        }
+        # Sites in the rows at and next to the point, nearest first, that
+        # overlap no cell that stays in place
+        set px [expr {round($x * $dbu)}]
+        set py [expr {round($y * $dbu)}]
+        set reach [expr {round(20.0 * $dbu)}]
+        set near {}
+        foreach inst [$block getInsts] {
+            set status [$inst getPlacementStatus]
+            if {!([dict exists $held [$inst getName]] || $status in {FIRM LOCKED FIXED COVER})} {
+                continue
+            }
+            set b [$inst getBBox]
+            if {[$b xMax] > $px - $reach && [$b xMin] < $px + $reach && [$b yMax] > $py - $reach && [$b yMin] < $py + $reach} {
+                lappend near [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+            }
+        }
+        set candidates {}
+        foreach dy {0.0 -3.78 3.78 -7.56 7.56} {
+            for {set dx -8.16} {$dx <= 8.16} {set dx [expr {$dx + 0.48}]} {
+                set candidate [row_site_at [expr {$px - $width / 2 + round($dx * $dbu)}] \
+                    [expr {$py + round(($dy - 1.89) * $dbu)}]]
+                if {$candidate eq ""} {
+                    continue
+                }
+                lassign $candidate sx sy
+                set cx [expr {$sx + $width / 2.0}]
+                set cy [expr {$sy + 1.89 * $dbu}]
+                lappend candidates [list [expr {hypot($cx - $px, $cy - $py)}] {*}$candidate]
+            }
+        }
+        set site ""
+        foreach candidate [lsort -real -index 0 $candidates] {
+            lassign $candidate distance sx sy orient
+            set clear 1
+            foreach b $near {
+                lassign $b bx0 by0 bx1 by1
+                if {$bx0 < $sx + $width && $bx1 > $sx && $by0 < $sy + round(3.78 * $dbu) && $by1 > $sy} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                set site [list $sx $sy $orient]
+                # Held from the next pins' sites
+                lappend near [list $sx $sy [expr {$sx + $width}] [expr {$sy + round(3.78 * $dbu)}]]
+                break
+            }
+        }
+        if {$site eq ""} {
+            continue
+        }
+        lassign $site sx sy orient
+        $best setOrient $orient
+        $best setLocation $sx $sy
+        $best setPlacementStatus LOCKED
+        dict set held [$best getName] $best
+        lappend pulled $best
+        set x0 [expr {$sx - round($macro_diode_window * $dbu)}]
+        set y0 [expr {$sy - round($macro_diode_window * $dbu)}]
+        set x1 [expr {$sx + $width + round($macro_diode_window * $dbu)}]
+        set y1 [expr {$sy + round($macro_diode_window * $dbu)}]
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
+                continue
+            }
+            set box [$inst getBBox]
+            if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+                dict set free [$inst getName] $inst
+            }
+        }
+    }
+    # The pins' own cells stay where they are
+    foreach name [dict keys $held] {
+        dict unset free $name
+    }
+    set locked {}
+    foreach inst [dict values $held] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    if {[llength $pulled] > 0} {
+        legalise_new_cells [dict values $free]
+    }
+    foreach inst [concat $pulled $locked] {
+        $inst setPlacementStatus PLACED
+    }
+    puts [format "macro diodes: %d diodes locked beside their pins, %d cells legalised around them" \
+        [llength $pulled] [dict size $free]]
+    return [llength $pulled]
+}
+
 # Fails with a listing where a pin lacks its diode
 proc check_macro_diodes {report} {
     set pins [llength [macro_diode_pins]]

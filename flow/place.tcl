@@ -20,6 +20,75 @@ set_dont_use $dont_use_cells
 set_false_path -to [get_ports {out_d* out_frame}]
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ============================================================================
+#  Shared ties
+# ============================================================================
+
+# The floorplan gives every register's tied reset a tie cell of its own,
+# since ties shared by register made the timing-driven global placement
+# abort. Placed, 1,536 ties stood in route-25's layout, 309 of them (3% of
+# the area) in the densest channel bin by the link FIFOs. Here, after global
+# placement, the ties of one kind whose only load is a cell pin are merged:
+# the loads in each square of tie_square um share one tie, eight at most,
+# placed at their centre. Constant nets are timed in no mode.
+set tie_square 30.0
+set tie_group  8
+set tie_merged 0
+set tie_kept   0
+foreach tie [list $tiehi_cell $tielo_cell] {
+    lassign $tie tie_cell tie_port
+    set master [[ord::get_db] findMaster $tie_cell]
+    set squares [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] ne $master} {
+            continue
+        }
+        set net [[$inst findITerm $tie_port] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] getType] ne "CORE"} {
+            continue
+        }
+        lassign [[lindex $loads 0] getAvgXY] found x y
+        set key [list [expr {int($x / ($tie_square * $dbu))}] [expr {int($y / ($tie_square * $dbu))}]]
+        dict lappend squares $key [list $x $y $inst $net [lindex $loads 0]]
+    }
+    dict for {key members} $squares {
+        set members [lsort -integer -index 0 $members]
+        for {set first 0} {$first < [llength $members]} {incr first $tie_group} {
+            set group [lrange $members $first [expr {$first + $tie_group - 1}]]
+            lassign [lindex $group 0] x y keep keep_net
+            set sum_x 0
+            set sum_y 0
+            foreach member $group {
+                lassign $member x y inst net load
+                incr sum_x $x
+                incr sum_y $y
+                if {$inst eq $keep} {
+                    continue
+                }
+                $load disconnect
+                $load connect $keep_net
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $net
+                incr tie_merged
+            }
+            $keep setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $keep setPlacementStatus PLACED
+            incr tie_kept
+        }
+    }
+}
+puts "ties: $tie_merged merged into $tie_kept shared ties"
 
 # ============================================================================
 #  Clock gate cloning
@@ -170,6 +239,65 @@ set_dont_use $repair_dont_use
 estimate_parasitics -placement
 repair_design -verbose
 unset_dont_use $repair_dont_use
+
+# The last buffers of the scan_en and test_mode trees, which every mode
+# holds constant, drive eight pins or fewer within leaf_span um (half
+# perimeter) and need no more than
+# sg13g2_buf_1 (route-25's scan_en tree: 1,643 sg13g2_buf_2, 151 of them in
+# the densest channel bin). No mode times a path through them; the
+# constant-net stage repairs their slew on the routed layout.
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_1]
+set leaf_span   120.0
+set leaf_swaps  0
+foreach port {scan_en test_mode} {
+    set pending [list [[$block findBTerm $port] getNet]]
+    set seen [dict create]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![$iterm isInputSignal] && ![string match sg13g2_IOPad* $master]} {
+                continue
+            }
+            if {![string match sg13g2_IOPad* $master] && ![regexp {^sg13g2_(buf|inv)_} $master]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                    continue
+                }
+                set out_net [$output getNet]
+                lappend pending $out_net
+                if {$master ne "sg13g2_buf_2"} {
+                    continue
+                }
+                # A leaf: no buffer among its loads, and its net short
+                set leaf 1
+                set xs {}
+                set ys {}
+                foreach load [$out_net getITerms] {
+                    if {[$load isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$load getInst] getMaster] getName]]} {
+                        set leaf 0
+                    }
+                    lassign [$load getAvgXY] found x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+                set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+                if {$leaf && $span <= $leaf_span * $dbu} {
+                    $inst swapMaster $leaf_master
+                    incr leaf_swaps
+                }
+            }
+        }
+    }
+}
+puts "constant trees: $leaf_swaps leaf buffers of scan_en and test_mode made sg13g2_buf_1"
 global_connect
 
 set_placement_padding -global -left 0 -right 0

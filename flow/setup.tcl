@@ -120,15 +120,20 @@ set macro_m5_pitch    20.0
 
 # At 0.60 the register-heavy west end of the channel reached 65% cell
 # density after the clock tree, over the floorplan's 60%
-set place_density       0.50
+set place_density       0.47
 set signal_layers       Metal2-Metal5
 set clock_layers        Metal3-Metal5
 
 # Repair after global placement, to the same slew in every stage. A limit
 # of 0.75 ns built buffer trees that left placed setup at -2.84 ns against
 # -1.39 ns at 1.5 ns.
+# The repair builds without sg13g2_buf_16 as well: route-25's channel held
+# 804 wire and fanout repeaters of it, at 45 um2 each (sg13g2_buf_8: 24),
+# and setup repair still sizes a buffer up to it where a path needs it.
+# Without it the resizer takes the delay cells for buffers (a reset tree of
+# sg13g2_dlygate4sd3_1 read -3.9 ns in a trial), so they are left out too.
 set repair_max_slew     1.5
-set repair_dont_use     {sg13g2_buf_1}
+set repair_dont_use     {sg13g2_buf_1 sg13g2_buf_16 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set setup_repair_passes 50
 # The calibrated placement estimate still reads setup 0.35 ns better than
 # the extraction at the median of the worst paths (rc_gap on route-03)
