@@ -128,7 +128,11 @@ second reading of the plan done the same way. No requirement was eased.
        bound: two bins, from x 784 to 1,198 um, hold 61% and 64% after
        the ECO (54% at most after placement, 62% after the tree stage),
        while global routing had no overflow and setup is met at every
-       corner. This is an open miss of release 1.2.
+       corner. route-26 (commit 3c96ca1: shared ties, smaller buffers
+       beside the registers, placement density 0.47) holds 57.5% at most
+       after the ECO, and the floorplan check passes on it, but it misses
+       func setup at slow by 0.099 ns and is not signed off. This is an
+       open miss of release 1.2.
    * - DR-10
      - The timer checks out_d against the out_clk rise of the same core
        edge, a zero-cycle hold that fails at the slow corner, and padding

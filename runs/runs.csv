@@ -56,3 +56,8 @@ route-25,groute,0.138,0.0,-0.124,0,,
 route-25,route,0.054,0.0,-0.429,0,0,
 route-25,eco,0.043,0.0,0.050,0,0,
 route-25,fanout,0.036,0.0,0.049,0,0,
+route-26,cts,-0.232,-0.2,0.050,,,
+route-26,groute,0.030,0.0,-0.039,0,,
+route-26,route,-0.062,-0.4,-0.330,0,0,
+route-26,eco,-0.099,-0.2,0.050,0,0,
+route-26,fanout,-0.099,-0.2,0.050,0,0,

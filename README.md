@@ -14,6 +14,22 @@ with top module `brecon_chip`, a 90-pad ring and ten SRAM macros.
 
 ![Layout of release 1.2, run route-25](runs/route-25.png)
 
+**The newest layout, route-26 (commit 3c96ca1, runs/route-26.rst), meets
+the channel density bound of design review DR-9 but misses func setup at
+slow, so route-25 below stays the last layout that finished sign-off.**
+route-26 is `make gds` from an empty build folder in a clean clone. Its
+flow puts fewer and smaller cells beside the registers (shared ties after
+global placement, sg13g2_buf_1 at the ends of the constant scan_en and
+test_mode trees, no sg13g2_buf_16 or delay cell in repair_design,
+sg13g2_buf_4 leaf buffers below the clock gates) and places at a target
+density of 0.47. Every channel bin of its final layout is at 57.5% or
+less (route-25: 64%), and the floorplan check passes with only the listed
+utilization miss. But func setup at slow is -0.099 ns after the ECO's
+hold round (four lane 2 registers, -0.099 to -0.01 ns), and shift group
+3's clock skew is 0.669 ns at slow against 0.6. The sign-off command,
+the other project checks and the hand-off views were not run on it, so
+release 1.2 is still not released.
+
 **Release 1.2 (commit 8e0db3f) passes sign-off but misses one of the
 project's own checks, so it is not released yet.** Its run, route-25
 (runs/route-25.rst), is `make gds` from an empty build folder in a clean
@@ -39,10 +55,10 @@ antenna deck: route-25 has no ratio over 220, and three ordinary nets at
 200.2 to 201.2 against the limit of 200, which stand under the check's
 allowance (runs/route-25.rst, section 4).
 
-The project's floorplan check fails on the channel's cell density, which
-design review DR-9 bounds at 60% in each 207 um bin: after the tree, the
-repairs and the ECO, the bins from x 784 to 991 um and from 991 to
-1,198 um hold 61% and 64% (59% at most elsewhere), as in route-24.
+On route-25 the project's floorplan check fails on the channel's cell
+density, which design review DR-9 bounds at 60% in each 207 um bin: after
+the tree, the repairs and the ECO, the bins from x 784 to 991 um and from
+991 to 1,198 um hold 61% and 64% (59% at most elsewhere), as in route-24.
 They hold the link
 FIFOs of links 0, 4 and 5, lanes 0 and 4 and part of the put engine, and
 the placement stage's fanout
@@ -121,9 +137,16 @@ The flow of release 1.2 differs from 1.1's as follows.
   analysis lifted and every other net held.
 * After the global route's repairs, an antenna diode goes in front of each
   SRAM input, outside the halo, and beside each cell that an SRAM output
-  drives, with only the diodes moving in the legalisation; each ECO
+  drives, with only the diodes moving in the legalisation; where a
+  diode still lands past its reach, it is locked on a free site beside
+  its pin and the cells around it are legalised again. Each ECO
   session adds those that a repair's buffering left missing, and the
   fanout stage fails where a pin lacks its diode (flow/macro_diodes.tcl).
+* From commit 3c96ca1: global placement at a target density of 0.47; the
+  ties of tied register resets shared after global placement, eight pins
+  at most within 30 um; the constant trees' last buffers sg13g2_buf_1;
+  repair_design without sg13g2_buf_16 and the delay cells; the clock
+  gates' leaf buffers sg13g2_buf_4.
 * The route stage reports each mode and corner in a session of its own. The
   SPEF views are written with an empty `*DATE` line, `make stage-digests`
   writes the sha256 of every stage's hand-off (which `make signoff` writes
@@ -152,13 +175,15 @@ What stays open:
   added logic in the eight lanes and the merge.
 * The channel's cell density misses the bound of design review DR-9
   (60% in each 207 um bin) in two bins of route-24 and route-25, 61% and
-  64% (x 784 to 1,198 um). The placement stage's fanout buffers and clock gate clones
-  and the tree stage's leaf buffers fill those bins more than the rest of
-  the channel (runs/route-24.rst, section 5). Partial placement blockages
-  for global placement were tried up to the tree stage: over the whole
-  channel they kept its bins at 56% at most but cost 0.36 ns of func setup
-  there, and over its west end only at 58.4% at most for 0.08 ns, about at
-  the bound once the ECO's cells are added. A repair needs a new layout.
+  64% (x 784 to 1,198 um). The flow of commit 3c96ca1 meets it (route-26:
+  57.5% at most on the final layout), but route-26 misses func setup at
+  slow by 0.099 ns, which its ECO's hold round lost after the second
+  round had left +0.100 ns; one more func repair session on the routed
+  database read +0.112 ns on its estimate and -0.136 ns once routed, and
+  was not kept. Its shift group 3 skew is 0.669 ns at slow (limit 0.6).
+  At a density of 0.45 the tree stage read -0.62 ns (route-26: -0.23 ns),
+  and 0.48 diverged in global placement (runs/route-26.rst, section 3).
+  No layout of release 1.2 meets both the channel bound and setup yet.
 * Clock nets are routed without the clock rule, with which the global
   router did not converge. route-24's routed clock skew was 0.931 ns
   for clk_core and 0.674 to 0.940 ns for the shift groups at slow before
@@ -257,7 +282,7 @@ route-25. Release 1.1's figures are in runs/route-14.rst and release
 | Static IR drop at the workload (sign-off) | 1.6% | 0.22% (2.63 mV, VDD), VSS 0.20% (2.42 mV) | sign-off ir, route-25 | met |
 | TopMetal2 spacing (TM2.bR) | 5 um | 0 violations | scripts/check_tm2_spacing.py, route-25 | met |
 | Scan netlist utilization (floorplan) | 46% | 46.24% | scripts/check_floorplan.py, route-25 | not met, listed in signoff/pending |
-| Channel cell density (floorplan, design review DR-9) | 60% in each 207 um bin | 64% and 61% in the bins from x 784 to 1,198 um, 59% at most elsewhere | scripts/check_floorplan.py, route-25 | not met |
+| Channel cell density (floorplan, design review DR-9) | 60% in each 207 um bin | 64% and 61% in the bins from x 784 to 1,198 um, 59% at most elsewhere; route-26, which misses setup and is not signed off: 57.5% at most | scripts/check_floorplan.py, route-25 and route-26 | not met on a signed-off layout |
 | Router violations, antennas | 0 | 0 and 0 | sign-off routing and antenna, route-25 | met |
 | Antenna ratio on the GDS, the SRAMs' own metal and gates counted | 200 (a ratio up to 220 stands, as the check's brief allows) | no ratio over 220; 28 markers on three nets at 200.2 to 201.2, none at an SRAM | scripts/antenna_gds.py, route-25 | met: 201.2 at most, under the check's allowance of 220 |
 | LVS | clean | clean (25 of 25 items) | sign-off lvs, route-25 | met |
