@@ -162,7 +162,7 @@ reports.
 =================
 
 Each ran once by ``make check-NAME`` in the clone on the final layout,
-02:07 to 02:19:
+02:07 to 02:25:
 
 ==============  ===========================================================  =======
 Check           Result                                                       Verdict
@@ -174,10 +174,12 @@ chains          16 chains of 517 to 521 flops                                PAS
 tm2_spacing     1,911 shapes, 0 violations                                   PASS
 clock_skew      0.512 ns clk_core at slow; shift_clk3 0.669 ns at slow       FAIL
                 (limit 0.6 ns), every other group 0.497 ns or less
+scan_shift      16 chains, 649 edges of each shift clock (02:19 to 02:22)    PASS
+reset_x         outputs known 0.6 ns into reset                              PASS
+scan_enable     SCE from scan_en through an even number of inversions        PASS
 ==============  ===========================================================  =======
 
-scan_shift, reset_x, scan_enable, ir_drop, out_link and antenna_gds were
-not run on this layout, nor was the sign-off command (neither the full
+ir_drop, out_link and antenna_gds were not run on this layout, nor was the sign-off command (neither the full
 run with the kit's extra DRC rules nor the release run), nor ``make
 handoff``. A run of sign-off and the project checks started on the same
 layout at 01:18 was stopped at 01:34 to run the session of section 4;
