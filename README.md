@@ -27,8 +27,8 @@ less (route-25: 64%), and the floorplan check passes with only the listed
 utilization miss. But func setup at slow is -0.099 ns after the ECO's
 hold round (four lane 2 registers, -0.099 to -0.01 ns), and shift group
 3's clock skew is 0.669 ns at slow against 0.6. The sign-off command,
-the other project checks and the hand-off views were not run on it, so
-release 1.2 is still not released.
+the checks ir_drop, out_link and antenna_gds, and the hand-off views
+were not run on it, so release 1.2 is still not released.
 
 **Release 1.2 (commit 8e0db3f) passes sign-off but misses one of the
 project's own checks, so it is not released yet.** Its run, route-25
